@@ -1,0 +1,150 @@
+# CLOCKS
+
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a single typical Liberty view, used at every corner, so
+# they get twice the cell margin.
+set macro_masters [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_256x256}]
+set_timing_derate -early -cell_delay 0.90 $macro_masters
+set_timing_derate -late -cell_delay 1.10 $macro_masters
+
+# MODE
+
+if {$mode eq "shift"} {
+    # Shift mode: every scan flop takes SI and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # Func mode: scan flops take D and clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers. Before
+# the clock tree is built this is the ideal clock edge.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+# PIXEL STREAM (clk, west edge)
+
+set pixel_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_input_delay {*}$core_edge -max 310 $pixel_inputs
+set_input_delay {*}$core_edge -min 0 $pixel_inputs
+set_output_delay {*}$core_edge -max 310 [get_ports s_axis_tready]
+set_output_delay {*}$core_edge -min 0 [get_ports s_axis_tready]
+
+# RESULT STREAM (clk, east edge)
+
+set result_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_edge -max 445 $result_outputs
+set_output_delay {*}$core_edge -min 0 $result_outputs
+set_input_delay {*}$core_edge -max 445 [get_ports m_axis_tready]
+set_input_delay {*}$core_edge -min 0 [get_ports m_axis_tready]
+
+# APB (pclk, east edge)
+
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_input_delay {*}$apb_edge -max 4500 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 4500 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# SCAN
+
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_edge -max 4500 [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+    set_input_delay {*}$core_edge -max 4500 $scan_inputs
+    set_input_delay {*}$core_edge -min 0 $scan_inputs
+    set_output_delay {*}$core_edge -max 4500 $scan_outputs
+    set_output_delay {*}$core_edge -min 0 $scan_outputs
+} else {
+    # In func mode scan_out still shows the last flop of each chain. The scan
+    # ports take the budgets of the streams on their edges, so that no
+    # endpoint is left unconstrained and the flow, which leaves scan_en free,
+    # times and hold-repairs the chain ends.
+    set_input_delay {*}$core_edge -max 310 $scan_inputs
+    set_input_delay {*}$core_edge -min 0 $scan_inputs
+    set_output_delay {*}$core_edge -max 445 $scan_outputs
+    set_output_delay {*}$core_edge -min 0 $scan_outputs
+}
+
+# RESETS
+
+# rst_n and presetn are asynchronous. Their input delay only gives
+# check_setup a start point, and the bounds below are what hold them.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge 0 [get_ports presetn]
+
+# Exceptions name clocks, ports and nets. The scan swap after the floorplan
+# rebuilds every flop, and an exception that named their pins would lose them.
+
+# rst_n is asynchronous and enters the core reset synchronizer only. Its
+# wire delay is bounded by one core period and it has no hold check.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+# Asynchronous reset input, see above.
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk]
+
+# presetn is asynchronous and enters two synchronizers, one in pclk for
+# apb_if and one in clk for the core side of the handshake.
+set_max_delay 889 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks {clk pclk}]
+# Asynchronous reset input, see above.
+set_false_path -hold -from [get_ports presetn] -to [get_clocks {clk pclk}]
+
+# APB HANDSHAKE
+
+set request [get_nets -of_objects [get_pins */u_sync_req/meta*/D]]
+# The request level crosses into clk through u_sync_req. The bound keeps its
+# wire within one core period, so the synchronizer sees a clean settling time.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -through $request -to [get_clocks clk]
+# Synchronized request, see above.
+set_false_path -hold -from [get_clocks pclk] -through $request -to [get_clocks clk]
+
+set request_fields [get_nets -of_objects [get_pins {u_apb/req_addr*/QN u_apb/req_write*/QN u_apb/req_wdata*/QN}]]
+# Address, write data and direction are held by apb_if from before the
+# request rises until the acknowledge has been seen, and the core samples them
+# two clk edges after the request. Bounding them to one core period keeps them
+# ahead of the synchronized request.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -through $request_fields -to [get_clocks clk]
+# Held request fields, see above.
+set_false_path -hold -from [get_clocks pclk] -through $request_fields -to [get_clocks clk]
+
+set acknowledge [get_nets -of_objects [get_pins */u_sync_ack/meta*/D]]
+# The acknowledge level crosses into pclk through u_sync_ack.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $acknowledge -to [get_clocks pclk]
+# Synchronized acknowledge, see above.
+set_false_path -hold -from [get_clocks clk] -through $acknowledge -to [get_clocks pclk]
+
+set acknowledge_fields [get_nets -of_objects [get_pins {u_regs/ack_rdata*/QN u_regs/ack_error*/QN}]]
+# Read data and the error bit are held by core_regs while the acknowledge is
+# high, and apb_if samples them two pclk edges after it. The same bound keeps
+# them ahead of the synchronized acknowledge.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $acknowledge_fields -to [get_clocks pclk]
+# Held acknowledge fields, see above.
+set_false_path -hold -from [get_clocks clk] -through $acknowledge_fields -to [get_clocks pclk]
+
+# INTERRUPT
+
+set interrupt [get_nets -of_objects [get_pins */u_sync_irq/meta*/D]]
+# The interrupt level crosses into pclk through u_sync_irq.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $interrupt -to [get_clocks pclk]
+# Synchronized interrupt level, see above.
+set_false_path -hold -from [get_clocks clk] -through $interrupt -to [get_clocks pclk]

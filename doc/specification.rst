@@ -1,0 +1,596 @@
+=====================================
+xcc_engine specification
+=====================================
+
+The engine takes one detector module's 128 x 128 pixel frames, sums each
+frame's pixels into 1,024 polar bins (16 rings of 64 angles), and
+transforms every ring twice to get its angular power spectrum and its
+normalized angular autocorrelation. Both are added to running sums over a
+run of frames, and the sums are streamed out when the run ends. The chip
+carries eight copies of the engine, one for each module, and the engine is
+hardened once as one flat macro.
+
+This document is the contract between the units. Numbers that verification
+needs are given here once. The ports, registers and results seen from
+outside are tabulated in the interface specification, and the review
+findings are kept in the design review table.
+
+Clocks, sizes and rates
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 1.125 GHz (889 ps) in mode ``func``, 100 MHz in mode ``shift``
+   * - APB clock ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Pixel rate
+     - two 16-bit pixels a beat, one beat a cycle, 2.25 Gpixel/s
+   * - Frame
+     - 128 lines of 64 beats, 8,192 beats
+   * - Bins
+     - ``ANGLES`` = 64 angles by ``RINGS`` = 16 rings, 1,024 bins
+   * - Frame period
+     - 8,192 cycles plus bank-conflict stalls, at most 8,600 with the
+       sustained workload
+
+The sizing parameter ``ANGLES`` (64 planned, 32 to 128 accepted) is fixed at
+64. The reason is recorded in the runs with the first cell count.
+
+Data flow
+=========
+
+Pixels enter ``pix_rx``, which checks the framing, counts lines and beats
+and gives each pixel its coordinates. The even pixel of a beat goes to
+remap lane 0 and the odd pixel to lane 1. Each lane computes the squared
+radius, the ring, the angle bin and the drop decision. ``bin_merge`` merges
+a pair that hits one bin and sends each update to the bank that owns the
+bin. The four ``bin_bank`` units add the updates into the active frame
+buffer.
+
+When a frame is complete, ``xform_ctrl`` reads the finished buffer one ring
+at a time in natural angle order, clears it behind the read, and feeds the
+ring to ``fft_sdf`` as one complex block. The spectrum goes into the
+spectrum buffer inside ``spec_sep``, which separates the intensity and mask
+spectra in place, squares them, and feeds the two power spectra back into
+the same FFT. The second pass gives both autocorrelations. ``corr_div``
+divides the intensity correlation by the mask correlation, and
+``run_accum`` adds the quotients and the intensity power spectrum to the
+running sums. At the end of a run ``result_tx`` streams the sums.
+
+Coordinates and remap
+=====================
+
+Coordinates
+-----------
+
+Pixel ``x`` is the column (0 to 127) and ``y`` the line (0 to 127). Beat
+``b`` of line ``y`` carries pixel ``x = 2b`` in ``tdata[15:0]`` and pixel
+``x = 2b + 1`` in ``tdata[31:16]``. A pixel holds its 12-bit count in bits
+11:0 and the bad-pixel flag in bit 15. Bits 14:12 are ignored.
+
+The beam center ``(cx, cy)`` is given in signed Q12.4 (16 bits, -2048.0 to
+2047.9375 pixels), so that a center outside the module can be programmed.
+With ``x`` and ``y`` taken at their pixel index,
+
+.. code-block:: text
+
+   dx = 16*x - cx          17-bit signed, units of 1/16 pixel
+   dy = 16*y - cy
+   r2 = dx*dx + dy*dy      32-bit unsigned, units of 1/256 pixel squared
+
+Ring
+----
+
+Sixteen thresholds ``T[0]`` to ``T[15]`` (32-bit unsigned, same units as
+``r2``) bound the rings from outside. The ring is the number of thresholds
+that satisfy ``T[i] <= r2``. A pixel whose count is 16 lies outside the
+outermost ring and is dropped. Thresholds are normally ascending, but the
+rule above holds for any values.
+
+Angle bin
+---------
+
+The angle is ``atan2(dy, dx)`` measured by a CORDIC in vectoring mode, with
+12 iterations done two a pipeline stage. Angles are binary fractions of a
+turn in 16 bits (65,536 units a turn).
+
+.. code-block:: text
+
+   if dx < 0:  X = -dx, Y = -dy, Z = 32768     (turn by half a turn)
+   else:       X =  dx, Y =  dy, Z = 0
+   for i in 0 .. 11:                           X, Y are 19-bit signed
+       if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+       else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+   angle = (Z mod 65536) >> 10                 6 bits, 0 to 63
+   A[i] = round(atan(2**-i) * 65536 / (2*pi))  nearest integer
+
+``>>>`` is an arithmetic shift right (floor). ``Z`` is kept modulo 65,536.
+The table ``A`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5. A pixel exactly at the center gets whatever angle the iterations give,
+and is binned normally.
+
+Drop
+----
+
+A pixel is dropped, so that it updates no bin, when any of these holds:
+
+- its bad-pixel flag is set;
+- it lies inside an enabled beam-stop rectangle ``k`` (0 to 3), meaning
+  ``X0[k] <= x <= X1[k]`` and ``Y0[k] <= y <= Y1[k]``;
+- its ring count is 16;
+- its frame is not taken into a run (see Run control).
+
+Bins, banks and merge
+=====================
+
+A bin is ``(ring, angle)``. Its bank, word address and half are
+
+.. code-block:: text
+
+   bank = (angle + ring) mod 4
+   j    = angle >> 2                  0 to 15
+   addr = ring * 8 + (j >> 1)         7 bits
+   half = j & 1                       0: bits 27:0, 1: bits 55:28
+
+A half word holds the bin's intensity sum in its low 20 bits and its
+valid-pixel count in its high 8 bits. Bits 63:56 of a word are zero.
+
+Within one beat the two pixels are merged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Updates
+     - Intake
+   * - Neither pixel kept
+     - none
+     - no stall
+   * - One pixel kept
+     - one update, intensity = count, count increment 1
+     - no stall
+   * - Both kept, same bin
+     - one update, intensity = sum of both counts (13 bits), increment 2
+     - no stall
+   * - Both kept, different banks
+     - two updates in the same cycle
+     - no stall
+   * - Both kept, same bank, different bins
+     - even pixel's update first, odd pixel's one cycle later
+     - one stall cycle, counted as a conflict
+
+Sums saturate at 1,048,575 and counts at 255. An add whose true result
+exceeds the limit sets the sticky bit ``BIN_SUM_SAT`` or ``BIN_COUNT_SAT``.
+A result that lands exactly on the limit sets nothing. The same rule holds
+for every saturating sum and for the quotient clamp.
+
+Accumulate loop
+---------------
+
+Each bank has two two-port 128 x 64 macros, one for each frame buffer.
+Every update carries the buffer bit of its frame, so the updates of a new
+frame go to the other buffer from its first beat on, while the last
+updates of the previous frame drain.
+
+An update is registered at bank entry (edge 0). The entry register drives
+the macro's read address, and the macro reads at edge 1. The added word is
+registered at edge 2 in the write register, which drives the macro's write
+port, and the macro writes at edge 3. A bin is therefore written three
+edges after it enters, within the five allowed. Updates to one bin on
+consecutive cycles issue with no stall.
+
+The read data is replaced by the word in the write register when it holds
+the same word of the same buffer, else by the word written at the previous
+edge (held one more cycle in a second register), else the macro's data is
+used. Forwarding compares the whole word address, and writes always write
+the whole word, so a read and a write of one word at the same edge is
+never relied on.
+
+After a core reset all eight macros are cleared in 128 cycles, and
+``s_axis_tready`` stays low until the clear ends.
+
+Frame sequencing
+================
+
+``pix_rx`` counts beats. A frame is exactly 8,192 beats and starts with a
+beat whose ``s_axis_tuser`` is set. The rules are:
+
+- After reset, and after each complete frame, ``pix_rx`` waits for a
+  ``tuser`` beat. Beats without ``tuser`` that arrive while it waits are
+  accepted, discarded and counted as framing errors.
+- Within a frame the position comes from the counters. A ``tuser`` beat
+  within a frame, or a ``tlast`` that does not match beat 63 of a line (or
+  its absence there), sets the sticky ``FRAMING_ERROR`` bit and changes
+  nothing else.
+- The 8,192nd beat ends the frame.
+
+A frame is taken when a run is active and still needs frames at the moment
+its first beat is accepted. Beats of frames that are not taken are
+accepted and discarded.
+
+Two frame buffers alternate. The transform of frame ``n`` reads the buffer
+that frame ``n`` filled, while frame ``n + 1`` fills the other one. A taken
+frame may start only when its buffer is free, meaning the transform of
+frame ``n - 1`` has finished and cleared it. Until then ``pix_rx`` holds the
+first beat of frame ``n + 1`` (``s_axis_tready`` low), and every cycle of
+that hold is counted in ``STALL_CYCLES``. With the planned rates the hold
+never happens.
+
+Transform
+=========
+
+Per ring the 64 bins enter the FFT in natural angle order as one complex
+word. The real part is the bin's intensity sum and the imaginary part its
+count shifted left by 12, so both channels span about 20 bits and the mask
+channel keeps its precision.
+
+FFT arithmetic
+--------------
+
+FFT words are 22-bit two's complement. The FFT is a 64-point radix-2^2
+decimation-in-frequency transform with 16-bit twiddles, built as a
+single-path delay-feedback pipeline. Its arithmetic is defined by the
+following index form, which the pipeline computes exactly.
+
+.. code-block:: text
+
+   block of L samples, first call L = 64 on the whole ring
+   BF2I:   for n in 0 .. L/2-1:
+               y[n]       = half(x[n] + x[n+L/2])
+               y[n+L/2]   = half(x[n] - x[n+L/2])
+   BF2II:  for h in 0, 1 and n in 0 .. L/4-1:
+               a = y[h*L/2 + n]
+               b = y[h*L/2 + n + L/4]
+               if h == 1: b = -j*b              (re, im) -> (im, -re)
+               z[h*L/2 + n]       = half(a + b)
+               z[h*L/2 + n + L/4] = half(a - b)
+   twiddle (L = 64 and L = 16 only):
+               for h, q in 0, 1 and n3 in 0 .. L/4-1:
+                   p = h*L/2 + q*L/4 + n3
+                   z[p] = cmul(z[p], W[(64/L) * n3 * (h + 2*q)])
+   recurse on each quarter z[q*L/4 .. q*L/4 + L/4 - 1] with L/4
+
+   half(v)    = round half to even of v / 2, per component
+   W[m]       = c[m] - j*s[m], c[m] = round(16384*cos(2*pi*m/64)),
+                s[m] = round(16384*sin(2*pi*m/64)), 16-bit signed (Q2.14)
+   cmul(z, W) = (sat(rne14(zr*c + zi*s)), sat(rne14(zi*c - zr*s)))
+   rne14(v)   = round half to even of v / 16384
+   sat(v)     = v limited to -2**21 .. 2**21 - 1
+
+The output at position ``p`` (0 to 63, in time order) is frequency
+``k = bitrev6(p)``. Every stage halves, so the transform is scaled by 1/64.
+``W[0]`` is exactly 16384, so the unrotated samples pass the multiplier
+unchanged. ``half`` limits its result to ``2**21 - 1``, because
+``half(2**22 - 1)`` rounds up to ``2**21``. Pixel data never reaches that
+corner, since the first-pass inputs are below ``2**20``.
+
+The FFT is fed contiguous blocks of 64 samples and runs on every cycle
+while a block is inside it, with zeros pushed in behind the last block,
+because a single-path delay-feedback pipeline needs following samples to
+move a block out. Its registers are clock gated only when it is empty.
+
+Separation and power spectra
+----------------------------
+
+The first-pass output ``Y[k]`` is written to the spectrum buffer at
+address ``k``. For each ``k`` with ``m = (64 - k) mod 64`` the separation
+forms, in integers,
+
+.. code-block:: text
+
+   sr = Yr[k] + Yr[m]      di = Yi[k] - Yi[m]
+   si = Yi[k] + Yi[m]      dr = Yr[k] - Yr[m]
+   vI = sr*sr + di*di      4 * |intensity spectrum|^2, 46 bits unsigned
+   vM = si*si + dr*dr      4 * |mask spectrum|^2
+   vI = 0 when k == 0      intensity DC term zeroed
+
+``vI`` and ``vM`` are even in ``k``, so one pair ``(k, 64 - k)`` gives the
+value for both words. The buffer has one read port, so the pair is read on
+two consecutive cycles. One squarer pair serves both spectra on alternate
+cycles, and both results are written to words ``k`` and ``64 - k``
+through the write port, which the separation otherwise leaves idle. The
+words are read in the order 0, (1, 63), (2, 62), ..., (31, 33), 32.
+
+Each power value is stored as a mantissa and its own exponent, because the
+ring's block exponent is only known once every value has been formed.
+
+.. code-block:: text
+
+   float(v):  v == 0:  mant = 0, exp = -32
+              else:    e = bitlen(v) - 21                (-20 .. 25)
+                       mant = v >> e if e >= 0 else v << -e    (2**20 .. 2**21-1)
+   word:      [21:0] mant_I  [27:22] exp_I  [49:28] mant_M  [55:50] exp_M
+              [63:56] zero; exponents 6-bit two's complement
+
+While the words are written back, the ring's largest exponents ``EI`` and
+``EM`` are kept (``-32`` when a spectrum is all zero).
+
+Second pass
+-----------
+
+The power spectra are read in natural order into the same FFT, each value
+aligned to its ring's largest exponent, so that the ring's largest value
+lies at full scale:
+
+.. code-block:: text
+
+   re[k] = mant_I[k] >> (EI - exp_I[k])      0 when the shift is 22 or more
+   im[k] = mant_M[k] >> (EM - exp_M[k])
+
+Both power spectra are real and even, so the output at position ``p`` holds
+the intensity autocorrelation ``CI`` in its real part and the mask
+autocorrelation ``CM`` in its imaginary part, at lag ``bitrev6(p)``.
+
+Normalized correlation
+----------------------
+
+For each lag the quotient is signed Q8.16 (24 bits), truncated toward zero:
+
+.. code-block:: text
+
+   s = 16 + EI - EM
+   q = sign(CI) * floor(|CI| * 2**s / CM)       (2**s with s < 0 is a right shift
+                                                 of |CI| before the division)
+   q = 0                   when CM <= 0, or the lag has no mask overlap
+   q limited to -2**23 .. 2**23 - 1, setting the sticky bit QUOT_CLAMP
+
+A lag ``t`` has mask overlap when some angle ``n`` has a non-zero count
+both at ``n`` and at ``(n + t) mod 64`` in the ring. Without overlap the
+true mask correlation is zero and the computed one is rounding residue, so
+the quotient is forced to zero. The map of non-empty bins is taken while
+the ring is read from the banks.
+
+Power sums
+----------
+
+The power sums take the intensity power at one fixed scale, not the ring's
+normalized one, so that sums from different frames add:
+
+.. code-block:: text
+
+   pw[k] = floor(mant_I[k] * 2**(exp_I[k] - 16))    (0 when mant_I is 0)
+
+``pw`` is below 2**31.
+
+Running sums
+============
+
+One single-port 256 x 256 macro holds 2,048 sums of 32 bits. Word ``w``
+holds eight sums, sum ``i`` in bits ``32*i + 31 : 32*i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - ``16*r + 0`` to ``16*r + 7``
+     - ring ``r`` correlation sums, word ``p >> 3``, sum ``p & 7``, for
+       second-pass output position ``p`` (lag ``bitrev6(p)``)
+   * - ``16*r + 8`` to ``16*r + 15``
+     - ring ``r`` power sums, word ``8 + (k >> 3)``, sum ``k & 7``, for
+       frequency ``k``
+
+Correlation sums are signed and power sums unsigned, both saturating at
+their 32-bit limits with the sticky bits ``CORR_SUM_SAT`` and
+``POWER_SUM_SAT``. Each producer gathers eight values and the word is read,
+added and written once a ring. In the first frame of a run the values are
+written without the read, which clears the previous run's sums.
+
+Readout
+-------
+
+After the last frame of a run has been transformed, ``result_tx`` streams
+1,024 beats of 64 bits, ring by ring from ring 0. Each ring gives 32
+correlation beats and then 32 power beats. Beat ``i`` of either kind holds
+index ``2i`` in ``tdata[31:0]`` and ``2i + 1`` in ``tdata[63:32]``, where
+the index is the lag for correlation beats and the frequency for power
+beats. ``m_axis_tlast`` marks the last beat of the run. A correlation beat
+reads two words (lags ``2i`` and ``2i + 1`` lie 32 positions apart), so a
+run takes about 1,536 cycles with ``m_axis_tready`` high.
+
+Run control
+===========
+
+A run is started by writing ``START`` to ``CONTROL``. The command is taken
+only when the engine is idle. Idle means that no frame of the last run is
+still in transform and the last readout beat has been accepted. Otherwise
+the write ends with ``pslverr`` and has no effect.
+
+- At the accepted command ``BUSY`` is set and the counters ``STALL_CYCLES``,
+  ``CONFLICT_CYCLES`` and ``FRAMES_DONE`` are cleared.
+- The run takes the next ``FRAMES`` frames whose first beat is accepted
+  after the command (0 counts as 1).
+- After the last frame's transform the sums are streamed.
+- When the last beat is accepted, ``BUSY`` is cleared and ``RUN_DONE`` is
+  set in ``IRQ_STATUS``.
+
+From the accepted command until the last readout beat is accepted, writes
+to ``FRAMES``, ``CENTER_X``, ``CENTER_Y``, ``THRESHOLD`` and ``STOP`` end with
+``pslverr`` and have no effect, so that one run has one geometry.
+
+Resets and the clock-domain crossings
+=====================================
+
+Every functional flip-flop has a synchronous reset or none, because no
+ASAP7 scan flip-flop has an asynchronous one. Each reset input goes through
+its own two-stage synchronizer and a registered reset tree. The reset leaf
+is ORed into every clock gate's enable, so gated registers are clocked
+during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Minimum length
+   * - ``rst_n``
+     - every core unit, the registers and counters in ``clk``, the bank
+       clear; not the core side of the APB handshake
+     - 16 ``clk`` cycles (14.2 ns)
+   * - ``presetn``
+     - ``apb_if``, and the core side of the handshake through its own
+       synchronizer in ``clk``
+     - 4 ``pclk`` cycles (40 ns), which covers 16 ``clk`` cycles
+
+``rst_n`` alone:
+
+- ``s_axis_tready`` is closed by the first reset-tree stage, one register
+  ahead of ``pix_rx``, so no beat is accepted at the edge where the logic
+  enters reset. It is low 3 ``clk`` edges after ``rst_n`` falls and stays
+  low until the 128-cycle bank clear that follows the reset has ended.
+- The configuration, counters, sticky bits and sums state are reset. A run
+  in progress is abandoned without ``RUN_DONE``. ``m_axis_tvalid`` falls
+  with the reset.
+- An APB access in flight is not changed by the core reset. While the core
+  is in reset or in its bank clear, the core side of the handshake answers
+  every request with the error bit and does nothing, so the access ends
+  with ``pslverr`` and no effect.
+
+``presetn`` alone:
+
+- ``pready`` is closed one register ahead of ``apb_if``. After its reset,
+  ``apb_if`` waits until the synchronized acknowledge is low before its
+  first request, and it takes an access whose ``psel`` is already high,
+  whatever ``penable`` is.
+- The core side of the handshake is reset by ``presetn`` synchronized into
+  ``clk``. It acts only on a rising request seen after its own reset, since
+  its history flip-flop resets to 1. An access interrupted by ``presetn``
+  either took effect in full or did not happen.
+- ``irq`` is low from the reset until the pending state is seen again in
+  ``pclk``.
+
+Crossings
+---------
+
+``apb_if`` holds address, write data and direction in its own registers,
+without reset, raises a request and waits for an acknowledge, each through
+a ``sync_2ff``. The acknowledge carries the read data and the error bit as
+bundled data, held stable by the core while the acknowledge is high. The
+other crossings are the interrupt level into ``pclk`` and the reset
+synchronizers.
+
+Scan and clock gating
+=====================
+
+Full scan uses eight chains of equal length (within one flip-flop),
+stitched by location from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. The few ``pclk`` flip-flops close one
+chain behind a lockup latch. Bank and transform registers are clock gated
+through ``clock_gate``, whose test enable is ``scan_en``. During shift the
+macros' read and write enables are held off by ``scan_en``.
+
+Units
+=====
+
+Every unit runs on ``clk`` with a synchronous active-high reset ``rst`` from
+the core reset tree, except ``apb_if``. Bus widths below are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_pix_rx``
+     - ``pix_rx``
+     - AXI4-Stream slave, framing, coordinates, frame take, skid buffer
+   * - ``u_lane_0``, ``u_lane_1``
+     - ``remap_lane`` (``ring_calc``, ``cordic_angle``, ``beam_stop``)
+     - ring, angle bin and drop of one pixel
+   * - ``u_merge``
+     - ``bin_merge``
+     - merge, bank crossbar, conflict stall
+   * - ``u_bank_0`` to ``u_bank_3``
+     - ``bin_bank``
+     - accumulate loop, transform read and clear, init clear
+   * - ``u_xform``
+     - ``xform_ctrl``
+     - frame and ring sequencing, FFT input and output, run control
+   * - ``u_fft``
+     - ``fft_sdf`` (``fft_stage``, ``fft_twiddle``, ``fft_cmul``)
+     - 64-point FFT for both passes
+   * - ``u_sep``
+     - ``spec_sep``
+     - spectrum buffer, separation, squares, float encode, second-pass feed
+   * - ``u_div``
+     - ``corr_div``
+     - normalized correlation
+   * - ``u_accum``
+     - ``run_accum``
+     - running sums, readout reads
+   * - ``u_tx``
+     - ``result_tx``
+     - result stream
+   * - ``u_apb``, ``u_regs``
+     - ``apb_if``, ``core_regs``
+     - APB slave in ``pclk``, registers and counters in ``clk``
+
+The macros are instantiated through wrappers, at these paths:
+``u_bank_N/u_buf_a/u_ram`` and ``u_bank_N/u_buf_b/u_ram``
+(``sram_2p_128x64``, buffer A holds even frames), ``u_sep/u_spectrum/u_ram``
+(``sram_2p_64x64``) and ``u_accum/u_sums/u_ram`` (``sram_1p_256x256``).
+
+Unit ports
+----------
+
+The ports between units are listed here so that each unit can be built and
+tested alone. Names are from the receiving side where they differ.
+
+``pix_rx``: ``s_axis_*``; ``frame_ready`` in (a taken frame may start);
+``take_frames`` in (a run needs frames); ``init_busy`` in (bank clear in
+progress, intake closed); ``rst_early`` in (first reset-tree stage, closes
+``tready``); ``hold`` in (conflict stall, registered in ``bin_merge``);
+out per cycle: ``pair_valid``, ``pair_x[6:0]`` (even pixel's ``x``),
+``pair_y[6:0]``, ``pair_pix0[15:0]``, ``pair_pix1[15:0]``, ``pair_keep``
+(frame taken), ``pair_buf`` (buffer bit), ``pair_end`` (last beat of a
+taken frame); ``frame_taken`` pulse; ``stall_cycle`` pulse; ``framing_error``
+pulse.
+
+``remap_lane``: ``in_valid``, ``in_x[6:0]``, ``in_y[6:0]``, ``in_pix[15:0]``,
+``in_keep``, configuration ``center_x[15:0]``, ``center_y[15:0]``,
+``thresholds[511:0]`` (``T[i]`` in bits ``32i+31:32i``), ``stops[127:0]``
+(register ``STOP[k]`` in bits ``32k+31:32k``); ``advance`` in; out
+``out_valid`` (kept), ``out_ring[3:0]``, ``out_angle[5:0]``,
+``out_count[11:0]``, after a fixed number of advancing cycles, ``LATENCY``.
+
+``bin_merge`` to bank ``b``: ``upd_valid``, ``upd_addr[6:0]``, ``upd_half``,
+``upd_buf``, ``upd_sum[12:0]``, ``upd_count[1:0]``; to ``xform_ctrl``:
+``frame_done`` pulse and ``frame_done_buf`` after the last update of a taken
+frame has been issued; ``conflict_cycle`` pulse.
+
+``bin_bank``: the update ports; ``xf_buf`` (buffer under transform);
+``xf_rd_en``, ``xf_rd_addr[6:0]``, ``xf_rd_data[63:0]`` (valid one cycle
+after the request, straight from the macro); ``xf_clr_en``,
+``xf_clr_addr[6:0]``; ``init_en``, ``init_addr[6:0]`` (writes zero to both
+macros); ``scan_en``; out ``sum_sat``, ``count_sat`` pulses.
+
+``fft_sdf``: ``in_valid``, ``in_re[21:0]``, ``in_im[21:0]``, ``in_first``
+(sample 0 of a block; a block starts only when the FFT is empty or exactly
+64 cycles after the previous block started); ``scan_en``; out ``out_valid``, ``out_first``,
+``out_pos[5:0]`` (time position, frequency or lag ``bitrev6(pos)``),
+``out_re[21:0]``, ``out_im[21:0]``, ``busy`` (a block is inside).
+
+``spec_sep``: pass-1 writes ``wr_valid``, ``wr_addr[5:0]``, ``wr_re[21:0]``,
+``wr_im[21:0]``; ``start`` (all 64 written); out ``feed_valid``,
+``feed_first``, ``feed_re[21:0]``, ``feed_im[21:0]`` (64 consecutive
+cycles), ``power_valid``, ``power_k[5:0]``, ``power_value[31:0]``,
+``exp_i[5:0]``, ``exp_m[5:0]`` (held from the first feed cycle to the next
+``start``), ``done`` pulse after the last feed sample; ``scan_en``.
+
+``corr_div``: ``in_valid``, ``in_pos[5:0]``, ``in_ci[21:0]``,
+``in_cm[21:0]``, ``exp_i[5:0]``, ``exp_m[5:0]``, ``mask_map[63:0]``
+(captured with the sample at ``in_pos`` 0 of each block); out ``q_valid``, ``q_pos[5:0]``, ``q[23:0]``, fixed
+latency; ``clamp`` pulse; ``scan_en``.
+
+``run_accum``: ``first_frame`` (held for the frame); ``power_valid``,
+``power_ring[3:0]``, ``power_k[5:0]``, ``power_value[31:0]``;
+``corr_valid``, ``corr_ring[3:0]``, ``corr_pos[5:0]``, ``corr_q[23:0]``; ``ro_req``, ``ro_addr[7:0]``, out ``ro_data[255:0]``
+(valid two cycles after the request, taken only while idle); ``idle``;
+``corr_sat``, ``power_sat`` pulses; ``scan_en``.
+
+``result_tx``: ``start`` pulse; ``ro_*`` to ``run_accum``; ``m_axis_*``;
+``done`` pulse when the last beat is accepted.

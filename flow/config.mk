@@ -1,0 +1,81 @@
+export DESIGN_NAME = xcc_engine
+export PLATFORM    = asap7
+
+# SOURCES
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SDC_FILE      = constraints/func.sdc
+
+# The flow reads func.sdc with scan_en left free, so that timing-driven
+# placement and the later hold repair see the scan shift paths. Sign-off holds
+# scan_en by case analysis in each mode.
+export SCAN_ENABLE_FREE = 1
+
+# MACROS
+MACRO_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The fakeregfiles ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. OpenROAD loads both corners, with the
+# macros' single typical view in each, so that hold is repaired at the fast one.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Parasitics of the platform plus M8 and M9, which carry the grid.
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# SYNTHESIS
+# RVT is named first, so flops, tie cells and the later clock tree are RVT.
+# SLVT is loaded but stays on the dont_use list (Makefile) until timing repair
+# needs it. ABC takes the delay-best of RVT and LVT at the slow corner.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Mapping target for ABC, the func period of clk in ps.
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# The stock adder map places FAx1 and HAxp5 by techmap, past the dont_use list
+# (HAxp5 is an xp cell), and its ripple adders were slow at this clock.
+export ADDER_MAP_FILE =
+
+# Skip the quick ABC pass inside synth, so that the only mapping is the
+# delay-driven one against the period above.
+export SYNTH_ARGS = -noabc
+
+# Keep every module, so that instance paths (u_bank_0/u_buf_a/u_ram,
+# u_regs/u_sync_req/meta) survive into the layout for the constraints, the
+# scan stitch and the timing reports by unit. Synthesis of whole modules also
+# keeps equal registers of the two remap lanes and four banks apart.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# Outline four times as long as tall at 54% of the synthesized cell and macro
+# area. Scan, repair and the tree come on top of that.
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN       = 2.16
+
+# Zone edges along x in 320ths of the core width: input, banks, transform,
+# accumulate and output.
+export FLOORPLAN_ZONES = 0 52 147 232 320
+
+export FOOTPRINT_TCL       = flow/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = flow/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = flow/global_place.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

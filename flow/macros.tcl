@@ -1,0 +1,83 @@
+# Macros flush with the north or south core edge, because rows under 14 um
+# beside a macro get no taps. Zone edges are fractions of the core width.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+
+lassign $::env(FLOORPLAN_ZONES) input_start banks_start transform_start accumulate_start zones_end
+foreach edge {banks_start transform_start accumulate_start} {
+    set $edge [expr {$core_left + $core_width * [set $edge] / double($zones_end)}]
+}
+set banks_end $transform_start
+set transform_end $accumulate_start
+
+# Macro lower-left corners go on the site grid.
+proc site_x {x left} {
+    return [expr {$left + floor(($x - $left) / 0.054 + 1e-6) * 0.054}]
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# BANK BUFFERS
+# Four columns, each with its bank logic in the channel west of the macros.
+# Buffer A against the north edge (R0), buffer B against the south edge (MX),
+# so both have their pins on the west side.
+set column_pitch [expr {($banks_end - $banks_start) / 4.0}]
+set bank_buffers [macros_of fakeregfile_128x64]
+if {[llength $bank_buffers] != 8} {
+    error "expected 8 fakeregfile_128x64 bank buffers, found [llength $bank_buffers]"
+}
+foreach inst $bank_buffers {
+    set name [$inst getName]
+    if {![regexp {u_bank_(\d+)/u_buf_([ab])/} $name -> bank side]} {
+        error "bank buffer $name does not follow u_bank_N/u_buf_a|b/u_ram"
+    }
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set x [site_x [expr {$banks_start + ($bank + 1) * $column_pitch - $width}] $core_left]
+    if {$side eq "a"} {
+        place_macro -macro_name $name -location [list $x [expr {$core_top - $height}]] -orientation R0
+    } else {
+        place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX
+    }
+}
+
+# SPECTRUM BUFFER
+# Against the south edge in the middle of the transform zone, pins west.
+set spectrum [macros_of fakeregfile_64x64]
+if {[llength $spectrum] != 1} {
+    error "expected one fakeregfile_64x64, found [llength $spectrum]"
+}
+set master [$spectrum getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set x [site_x [expr {($transform_start + $transform_end - $width) / 2}] $core_left]
+place_macro -macro_name [$spectrum getName] -location [list $x $core_bottom] -orientation MX
+
+# RUNNING SUMS
+# The 256x256 is taller than the north half of the strip, so it is turned
+# (R90), 84 um wide and 33.25 um tall, against the north edge at the start of
+# the accumulate zone. Its pins then face south into the core.
+set sums [macros_of fakeram7_256x256]
+if {[llength $sums] != 1} {
+    error "expected one fakeram7_256x256, found [llength $sums]"
+}
+set master [$sums getMaster]
+set turned_width [expr {[$master getHeight] / double($dbu)}]
+set turned_height [expr {[$master getWidth] / double($dbu)}]
+set x [site_x [expr {min($accumulate_start, $core_right - $turned_width)}] $core_left]
+place_macro -macro_name [$sums getName] -location [list $x [expr {$core_top - $turned_height}]] -orientation R90

@@ -1,0 +1,202 @@
+# Eight chains of equal length (within one flop), stitched by location after
+# global placement. The clk flops are split by y into eight bands of equal
+# count and each band is chained west to east, from scan_in[k] to
+# scan_out[k]. The pclk flops close the chain of the band nearest to them,
+# behind a lockup latch on the clock of the last clk flop. SDFH has only QN,
+# so every stage inverts.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+
+# FLOPS BY DOMAIN
+set pclk_flops {}
+foreach cell [all_registers -clock pclk -cells] {
+    dict set pclk_flops [get_full_name $cell] 1
+}
+set clk_flops {}
+foreach cell [all_registers -clock clk -cells] {
+    dict set clk_flops [get_full_name $cell] 1
+}
+
+set clk_entries {}
+set pclk_entries {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[dict exists $pclk_flops $name]} {
+        lappend pclk_entries $entry
+    } elseif {[dict exists $clk_flops $name]} {
+        lappend clk_entries $entry
+    } else {
+        error "scan flop $name is clocked by neither clk nor pclk"
+    }
+}
+
+# CHAIN LENGTHS
+set flop_count [expr {[llength $clk_entries] + [llength $pclk_entries]}]
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    lappend lengths [expr {$flop_count / $chain_count + ($k < $flop_count % $chain_count ? 1 : 0)}]
+}
+
+# The pclk flops join the chain of the band that holds their mean height.
+set core [$block getCoreArea]
+set pclk_chain -1
+if {[llength $pclk_entries] > 0} {
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap entry $pclk_entries {lindex $entry 2}]] / double([llength $pclk_entries])}]
+    set pclk_chain [expr {min($chain_count - 1, max(0, int(($mean_y - [$core yMin]) * $chain_count / [$core dy])))}]
+    if {[llength $pclk_entries] > [lindex $lengths $pclk_chain]} {
+        error "[llength $pclk_entries] pclk flops do not fit one chain of [lindex $lengths $pclk_chain]"
+    }
+}
+
+# ORDER
+# A chain must not end on the first stage of a synchronizer, because in func
+# mode that stage would then drive scan_out or the lockup latch.
+proc first_stage {inst} {
+    return [string match */u_sync_*/meta* [$inst getName]]
+}
+
+proc move_off_end {insts} {
+    set last [expr {[llength $insts] - 1}]
+    while {$last > 0 && [first_stage [lindex $insts $last]]} {
+        set insts [lreplace $insts $last-1 $last [lindex $insts $last] [lindex $insts $last-1]]
+        incr last -1
+    }
+    return $insts
+}
+
+set clk_entries [lsort -integer -index 2 $clk_entries]
+set chains {}
+set start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+    set band_size [lindex $lengths $k]
+    if {$k == $pclk_chain} {
+        set band_size [expr {$band_size - [llength $pclk_entries]}]
+    }
+    set band [lrange $clk_entries $start [expr {$start + $band_size - 1}]]
+    incr start $band_size
+    lappend chains [move_off_end [lmap entry [lsort -integer -index 1 $band] {lindex $entry 0}]]
+}
+set pclk_order [move_off_end [lmap entry [lsort -integer -index 1 $pclk_entries] {lindex $entry 0}]]
+
+# NETS
+proc output_net {inst pin} {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $term connect $net
+    }
+    return $net
+}
+
+# Net that reaches the cells behind an input port, past its port buffer.
+proc input_net {port} {
+    set block [ord::get_db_block]
+    set term [$block findBTerm $port]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $term connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [output_net [[lindex $loads 0] getInst] Y]
+    }
+    return $net
+}
+
+# Drive an output port from a net. The tie cell that held it low, and any
+# port buffer, are found from the port back; the tie goes.
+proc drive_output {port net} {
+    set block [ord::get_db_block]
+    set term [[ord::get_db_block] findBTerm $port]
+    set old_net [$term getNet]
+    if {$old_net eq "NULL"} {
+        $term connect $net
+        return
+    }
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        $term disconnect
+        $term connect $net
+    }
+    if {$old_net eq "NULL"} {
+        return
+    }
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        odb::dbNet_destroy $old_net
+    }
+}
+
+proc connect_input {inst pin net} {
+    set term [$inst findITerm $pin]
+    if {[$term getNet] ne "NULL"} {
+        $term disconnect
+    }
+    $term connect $net
+}
+
+# STITCH
+set report [open $::env(REPORTS_DIR)/3_3_scan_chains.txt w]
+puts $report "# chain position instance clock; each stage inverts (SI to QN)"
+for {set k 0} {$k < $chain_count} {incr k} {
+    set net [input_net "scan_in\[$k\]"]
+    set position 0
+    foreach flop [lindex $chains $k] {
+        connect_input $flop SI $net
+        set net [output_net $flop QN]
+        puts $report "$k $position [$flop getName] clk"
+        incr position
+    }
+
+    if {$k == $pclk_chain} {
+        set last_flop [lindex $chains $k end]
+        set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup]
+        connect_input $lockup D $net
+        connect_input $lockup CLK [[$last_flop findITerm CLK] getNet]
+        set first_pclk [lindex $pclk_order 0]
+        $lockup setLocation {*}[$first_pclk getLocation]
+        $lockup setPlacementStatus PLACED
+        set net [output_net $lockup Q]
+        puts $report "$k - scan_lockup latch"
+        foreach flop $pclk_order {
+            connect_input $flop SI $net
+            set net [output_net $flop QN]
+            puts $report "$k $position [$flop getName] pclk"
+            incr position
+        }
+    }
+
+    drive_output "scan_out\[$k\]" $net
+}
+close $report
+
+global_connect
+
+puts "Scan chains: [join $lengths { }] flops; pclk flops close chain $pclk_chain behind scan_lockup."

@@ -1,0 +1,386 @@
+// Spectrum buffer, in-place separation into the two power spectra, and the second-pass feed.
+module spec_sep (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        wr_valid,
+    input  wire [5:0]  wr_addr,
+    input  wire [21:0] wr_re,
+    input  wire [21:0] wr_im,
+    input  wire        start,
+    output reg         feed_valid,
+    output reg         feed_first,
+    output reg  [21:0] feed_re,
+    output reg  [21:0] feed_im,
+    output reg         power_valid,
+    output reg  [5:0]  power_k,
+    output reg  [31:0] power_value,
+    output reg  [5:0]  exp_i,
+    output reg  [5:0]  exp_m,
+    output reg         done
+);
+
+    // Every step below is placed at a fixed count after start. Count n is
+    // seen in the n-th cycle after the start pulse.
+    localparam [7:0] SEP_READ_LAST   = 8'd63;
+    localparam [7:0] SUM_FIRST       = 8'd2;
+    localparam [7:0] SUM_LAST        = 8'd66;
+    localparam [7:0] ENCODE_I_FIRST  = 8'd8;   // k = 0, intensity value leaves the encoder
+    localparam [7:0] ENCODE_I_LAST   = 8'd72;  // k = 32
+    localparam [7:0] FEED_READ_FIRST = 8'd73;
+    localparam [7:0] FEED_READ_LAST  = 8'd136;
+    localparam [7:0] FEED_OUT_FIRST  = 8'd76;  // output registers load k = 0
+    localparam [7:0] FEED_OUT_LAST   = 8'd139;
+    localparam [7:0] STEP_LAST       = 8'd140;
+
+    localparam [5:0] EXP_ZERO = 6'b100000;  // -32, exponent of a zero value
+
+    // CLOCK GATE
+
+    wire gated_clk;
+    reg  active;
+    reg  wr_en_q;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | start | wr_valid | active | wr_en_q | done),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // SEQUENCER
+
+    reg [7:0] step;
+
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            active <= 1'b0;
+            step   <= 8'd0;
+        end else if (!active) begin
+            active <= start;
+            step   <= 8'd0;
+        end else begin
+            active <= (step != STEP_LAST);
+            step   <= step + 8'd1;
+        end
+    end
+
+    wire launch = start & ~active;
+
+    // SPECTRUM BUFFER
+
+    reg         rd_en_q;
+    reg  [5:0]  rd_addr_q;
+    wire [63:0] rd_data;
+    reg  [5:0]  wr_addr_q;
+    reg  [63:0] wr_data_q;
+
+    sram_2p_64x64 u_spectrum (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .rd_en   (rd_en_q),
+        .rd_addr (rd_addr_q),
+        .rd_data (rd_data),
+        .wr_en   (wr_en_q),
+        .wr_addr (wr_addr_q),
+        .wr_data (wr_data_q)
+    );
+
+    // READ ORDER
+
+    // Separation reads 0, 1, 63, 2, 62, ... 31, 33, 32 at counts 0 to 63,
+    // then the feed reads 0 to 63 once both block exponents are final.
+    wire       sep_read  = active && (step <= SEP_READ_LAST);
+    wire       feed_read = active && (step >= FEED_READ_FIRST) && (step <= FEED_READ_LAST);
+    wire [5:0] half_step = step[6:1];
+    wire [5:0] sep_addr  = step[0] ? (half_step + 6'd1) : (6'd0 - half_step);
+    wire [5:0] feed_step = step[5:0] - FEED_READ_FIRST[5:0];
+
+    always @(posedge gated_clk) begin
+        if (rst)
+            rd_en_q <= 1'b0;
+        else
+            rd_en_q <= sep_read | feed_read;
+    end
+
+    always @(posedge gated_clk) begin
+        rd_addr_q <= sep_read ? sep_addr : feed_step;
+    end
+
+    // PAIR SUMS
+
+    // Word k arrives at odd counts 3 to 63 and is held, word 64 - k at the
+    // next even count. Words 0 and 32 pair with themselves, and 32 is
+    // taken one cycle late from the held read data.
+    wire signed [21:0] data_re = rd_data[21:0];
+    wire signed [21:0] data_im = rd_data[43:22];
+
+    reg  signed [21:0] hold_re;
+    reg  signed [21:0] hold_im;
+
+    wire hold_load = active && step[0] && (step >= 8'd3) && (step <= SEP_READ_LAST);
+    wire sum_load  = active && !step[0] && (step >= SUM_FIRST) && (step <= SUM_LAST);
+    wire self_pair = (step == SUM_FIRST) || (step == SUM_LAST);
+    wire dc_term   = (step == SUM_FIRST);
+
+    always @(posedge gated_clk) begin
+        if (hold_load) begin
+            hold_re <= data_re;
+            hold_im <= data_im;
+        end
+    end
+
+    wire signed [21:0] first_re = self_pair ? data_re : hold_re;
+    wire signed [21:0] first_im = self_pair ? data_im : hold_im;
+
+    wire signed [22:0] sum_re  = {first_re[21], first_re} + {data_re[21], data_re};
+    wire signed [22:0] diff_re = {first_re[21], first_re} - {data_re[21], data_re};
+    wire signed [22:0] sum_im  = {first_im[21], first_im} + {data_im[21], data_im};
+    wire signed [22:0] diff_im = {first_im[21], first_im} - {data_im[21], data_im};
+
+    // One squarer pair takes (sr, di) in the cycle after the sums are
+    // loaded and (si, dr) in the next. The mask pair waits one cycle in
+    // spare_a/spare_b.
+    reg signed [22:0] operand_a;
+    reg signed [22:0] operand_b;
+    reg signed [22:0] spare_a;
+    reg signed [22:0] spare_b;
+
+    always @(posedge gated_clk) begin
+        spare_a <= sum_im;
+        spare_b <= diff_re;
+        if (sum_load) begin
+            operand_a <= dc_term ? 23'sd0 : sum_re;
+            operand_b <= dc_term ? 23'sd0 : diff_im;
+        end else begin
+            operand_a <= spare_a;
+            operand_b <= spare_b;
+        end
+    end
+
+    // SQUARERS
+
+    // With y = x ^ sign, x^2 = y^2 + (x < 0 ? 2y + 1 : 0), so y can be
+    // squared unsigned. y = yh * 2^11 + yl, and the two 11-bit squares
+    // are built from their unique partial products.
+    function [21:0] square11;
+        input [10:0] value;
+        integer row;
+        reg [21:0] total;
+        begin
+            total = 22'd0;
+            for (row = 0; row < 11; row = row + 1)
+                total[2*row] = value[row];
+            for (row = 0; row < 10; row = row + 1)
+                total = total + ({11'd0, value & ({11{value[row]}} << (row + 1))} << (row + 1));
+            square11 = total;
+        end
+    endfunction
+
+    wire [45:0] operand_pair = {operand_b, operand_a};
+    wire [89:0] square_pair;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_square
+            wire        negative = operand_pair[23*lane+22];
+            wire [21:0] folded   = operand_pair[23*lane +: 22] ^ {22{negative}};
+
+            reg         pp_negative;
+            reg  [21:0] pp_folded;
+            reg  [21:0] pp_upper;
+            reg  [21:0] pp_middle;
+            reg  [21:0] pp_lower;
+
+            always @(posedge gated_clk) begin
+                pp_negative <= negative;
+                pp_folded   <= folded;
+                pp_upper    <= square11(folded[21:11]);
+                pp_middle   <= folded[21:11] * folded[10:0];
+                pp_lower    <= square11(folded[10:0]);
+            end
+
+            reg [44:0] square;
+
+            always @(posedge gated_clk) begin
+                square <= {1'b0, pp_upper, 22'd0}
+                        + {11'd0, pp_middle, 12'd0}
+                        + {23'd0, pp_lower}
+                        + (pp_negative ? {22'd0, pp_folded, 1'b1} : 45'd0);
+            end
+
+            assign square_pair[45*lane +: 45] = square;
+        end
+    endgenerate
+
+    reg [45:0] power_sum;
+
+    always @(posedge gated_clk) begin
+        power_sum <= {1'b0, square_pair[44:0]} + {1'b0, square_pair[89:45]};
+    end
+
+    // FLOAT ENCODE
+
+    reg [5:0] sum_length;
+    integer   bit_index;
+
+    always @(*) begin
+        sum_length = 6'd0;
+        for (bit_index = 0; bit_index < 46; bit_index = bit_index + 1)
+            if (power_sum[bit_index])
+                sum_length = bit_index[5:0] + 6'd1;
+    end
+
+    reg [45:0] norm_value;
+    reg [5:0]  norm_length;
+
+    always @(posedge gated_clk) begin
+        norm_value  <= power_sum;
+        norm_length <= sum_length;
+    end
+
+    // mant = v >> (len - 21) or v << (21 - len), done as one right shift
+    // of v * 2^20 by len - 1.
+    wire [65:0] norm_shifted = {norm_value, 20'd0} >> (norm_length - 6'd1);
+    wire [44:0] unused_norm  = norm_shifted[65:21];
+
+    reg [20:0] enc_mant;
+    reg [5:0]  enc_exp;
+
+    always @(posedge gated_clk) begin
+        if (norm_length == 6'd0) begin
+            enc_mant <= 21'd0;
+            enc_exp  <= EXP_ZERO;
+        end else begin
+            enc_mant <= norm_shifted[20:0];
+            enc_exp  <= norm_length - 6'd21;
+        end
+    end
+
+    // BLOCK EXPONENTS
+
+    // The intensity value of pair k leaves the encoder at count 2k + 8 and
+    // the mask value at 2k + 9.
+    reg signed [5:0] block_exp_i;
+    reg signed [5:0] block_exp_m;
+
+    wire encode_window = active && (step >= ENCODE_I_FIRST) && (step <= ENCODE_I_LAST + 8'd1);
+    wire encode_i      = encode_window && !step[0];
+    wire encode_m      = encode_window && step[0];
+
+    always @(posedge gated_clk) begin
+        if (launch) begin
+            block_exp_i <= EXP_ZERO;
+            block_exp_m <= EXP_ZERO;
+        end else begin
+            if (encode_i && ($signed(enc_exp) > block_exp_i))
+                block_exp_i <= enc_exp;
+            if (encode_m && ($signed(enc_exp) > block_exp_m))
+                block_exp_m <= enc_exp;
+        end
+    end
+
+    // WRITE PORT
+
+    // Word k is written at count 2k + 10 and its mirror 64 - k at 2k + 11.
+    // Pass-1 words only arrive before start, so they never meet these.
+    reg [20:0] held_mant_i;
+    reg [5:0]  held_exp_i;
+
+    always @(posedge gated_clk) begin
+        held_mant_i <= enc_mant;
+        held_exp_i  <= enc_exp;
+    end
+
+    wire [5:0] pair_index   = step[6:1];
+    wire       write_pair   = encode_m;
+    wire       write_mirror = active && !step[0] && (step >= 8'd12) && (step <= ENCODE_I_LAST);
+    wire [5:0] pair_addr    = pair_index - 6'd4;
+    wire [5:0] mirror_addr  = 6'd5 - pair_index;
+
+    always @(posedge gated_clk) begin
+        if (rst)
+            wr_en_q <= 1'b0;
+        else
+            wr_en_q <= wr_valid | write_pair | write_mirror;
+    end
+
+    always @(posedge gated_clk) begin
+        if (write_pair) begin
+            wr_addr_q <= pair_addr;
+            wr_data_q <= {8'd0, enc_exp, 1'b0, enc_mant, held_exp_i, 1'b0, held_mant_i};
+        end else if (write_mirror) begin
+            wr_addr_q <= mirror_addr;
+        end else begin
+            wr_addr_q <= wr_addr;
+            wr_data_q <= {20'd0, wr_im, wr_re};
+        end
+    end
+
+    // SECOND-PASS ALIGN
+
+    wire [8:0]  unused_word = {rd_data[63:56], rd_data[49]};
+    wire [20:0] word_mant_i = rd_data[20:0];
+    wire [5:0]  word_exp_i  = rd_data[27:22];
+    wire [20:0] word_mant_m = rd_data[48:28];
+    wire [5:0]  word_exp_m  = rd_data[55:50];
+
+    reg [20:0] align_mant_i;
+    reg [20:0] align_mant_m;
+    reg [6:0]  align_shift_i;
+    reg [6:0]  align_shift_m;
+    reg [5:0]  power_shift;
+
+    always @(posedge gated_clk) begin
+        align_mant_i  <= word_mant_i;
+        align_mant_m  <= word_mant_m;
+        align_shift_i <= {block_exp_i[5], block_exp_i} - {word_exp_i[5], word_exp_i};
+        align_shift_m <= {block_exp_m[5], block_exp_m} - {word_exp_m[5], word_exp_m};
+        power_shift   <= word_exp_i + 6'd20;
+    end
+
+    // FEED OUTPUT
+
+    // pw = mant * 2^(exp - 16), a left shift by exp + 20 and a fixed right
+    // shift by 36. A zero word has mant 0, so its wrapped shift is harmless.
+    wire [65:0] power_wide = {45'd0, align_mant_i} << power_shift;
+    wire [35:0] unused_power_fraction = power_wide[35:0];
+    wire        feed_out   = active && (step >= FEED_OUT_FIRST) && (step <= FEED_OUT_LAST);
+    wire [5:0]  feed_index = step[5:0] - FEED_OUT_FIRST[5:0];
+
+    // A 21-bit mantissa shifted by 21 to 31 is already zero, so only
+    // shifts of 32 and more need forcing to zero.
+    always @(posedge gated_clk) begin
+        if (align_shift_i[6:5] != 2'd0)
+            feed_re <= 22'd0;
+        else
+            feed_re <= {1'b0, align_mant_i >> align_shift_i[4:0]};
+        if (align_shift_m[6:5] != 2'd0)
+            feed_im <= 22'd0;
+        else
+            feed_im <= {1'b0, align_mant_m >> align_shift_m[4:0]};
+        power_value <= {2'd0, power_wide[65:36]};
+        power_k     <= feed_index;
+    end
+
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            feed_valid  <= 1'b0;
+            feed_first  <= 1'b0;
+            power_valid <= 1'b0;
+            done        <= 1'b0;
+            exp_i       <= EXP_ZERO;
+            exp_m       <= EXP_ZERO;
+        end else begin
+            feed_valid  <= feed_out;
+            feed_first  <= active && (step == FEED_OUT_FIRST);
+            power_valid <= feed_out;
+            done        <= active && (step == STEP_LAST);
+            if (active && (step == FEED_OUT_FIRST)) begin
+                exp_i <= block_exp_i;
+                exp_m <= block_exp_m;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,68 @@
+include = "signoff/xcc_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/xcc_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/xcc_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/xcc_engine/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asynchronous pins, each taken into every clock it resets through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request level, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "APB acknowledge level, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+reason = "interrupt level, registered in clk before the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "access fields held from the raised request until the acknowledge, taken in clk at the first cycle that the synchronized request is seen high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "read data and error held while the acknowledge is high, taken in pclk when the synchronized acknowledge is seen"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched on the placed database, so scan_out is rewired there"
