@@ -94,9 +94,6 @@ if {$mode eq "shift"} {
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
 
-# Exceptions name clocks, ports and nets. The scan swap after the floorplan
-# rebuilds every flop, and an exception that named their pins would lose them.
-
 # rst_n is asynchronous and enters the core reset synchronizer only. Its
 # wire delay is bounded by one core period and it has no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
@@ -111,40 +108,40 @@ set_false_path -hold -from [get_ports presetn] -to [get_clocks {clk pclk}]
 
 # APB HANDSHAKE
 
-set request [get_nets -of_objects [get_pins */u_sync_req/meta*/D]]
+set request_stage [get_pins */u_sync_req/meta*/D]
 # The request level crosses into clk through u_sync_req. The bound keeps its
 # wire within one core period, so the synchronizer sees a clean settling time.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -through $request -to [get_clocks clk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to $request_stage
 # Synchronized request, see above.
-set_false_path -hold -from [get_clocks pclk] -through $request -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to $request_stage
 
-set request_fields [get_nets -of_objects [get_pins {u_apb/req_addr*/QN u_apb/req_write*/QN u_apb/req_wdata*/QN}]]
+set request_fields [get_cells {u_apb/req_addr* u_apb/req_write* u_apb/req_wdata*}]
 # Address, write data and direction are held by apb_if from before the
 # request rises until the acknowledge has been seen, and the core samples them
 # two clk edges after the request. Bounding them to one core period keeps them
 # ahead of the synchronized request.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -through $request_fields -to [get_clocks clk]
+set_max_delay 889 -ignore_clock_latency -from $request_fields -to [get_clocks clk]
 # Held request fields, see above.
-set_false_path -hold -from [get_clocks pclk] -through $request_fields -to [get_clocks clk]
+set_false_path -hold -from $request_fields -to [get_clocks clk]
 
-set acknowledge [get_nets -of_objects [get_pins */u_sync_ack/meta*/D]]
+set acknowledge_stage [get_pins */u_sync_ack/meta*/D]
 # The acknowledge level crosses into pclk through u_sync_ack.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $acknowledge -to [get_clocks pclk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_stage
 # Synchronized acknowledge, see above.
-set_false_path -hold -from [get_clocks clk] -through $acknowledge -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_stage
 
-set acknowledge_fields [get_nets -of_objects [get_pins {u_regs/ack_rdata*/QN u_regs/ack_error*/QN}]]
+set acknowledge_fields [get_cells {u_regs/ack_rdata* u_regs/ack_error*}]
 # Read data and the error bit are held by core_regs while the acknowledge is
 # high, and apb_if samples them two pclk edges after it. The same bound keeps
 # them ahead of the synchronized acknowledge.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $acknowledge_fields -to [get_clocks pclk]
+set_max_delay 889 -ignore_clock_latency -from $acknowledge_fields -to [get_clocks pclk]
 # Held acknowledge fields, see above.
-set_false_path -hold -from [get_clocks clk] -through $acknowledge_fields -to [get_clocks pclk]
+set_false_path -hold -from $acknowledge_fields -to [get_clocks pclk]
 
 # INTERRUPT
 
-set interrupt [get_nets -of_objects [get_pins */u_sync_irq/meta*/D]]
+set interrupt_stage [get_pins */u_sync_irq/meta*/D]
 # The interrupt level crosses into pclk through u_sync_irq.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -through $interrupt -to [get_clocks pclk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $interrupt_stage
 # Synchronized interrupt level, see above.
-set_false_path -hold -from [get_clocks clk] -through $interrupt -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to $interrupt_stage

@@ -198,7 +198,8 @@ each ring as 32 correlation beats and then 32 power beats.
      - power sum of frequency ``2(i - 32) + 1``
 
 ``m_axis_tlast`` is set on beat 1,023 only. A correlation sum is the sum
-over the run of Q8.16 quotients, so its units are 2^-16. ``tvalid`` stays
+over the run of Q8.16 quotients, so its units are 2^-16 of the scaled
+ratio that ``CORR_SCALE`` sets. ``tvalid`` stays
 high and ``tdata`` stays stable until the beat is accepted.
 
 Registers
@@ -269,6 +270,12 @@ ignore writes.
      - 0
      - beam-stop rectangle: 6:0 ``X0``, 14:8 ``X1``, 22:16 ``Y0``, 30:24
        ``Y1``, 31 enable
+   * - 0x070
+     - ``CORR_SCALE``
+     - RW, locked in a run
+     - 0
+     - bits 4:0, scale of the normalized correlation, which is the ratio
+       of the intensity to the mask correlation times 2^(CORR_SCALE - 24)
    * - 0x080
      - ``STALL_CYCLES``
      - R

@@ -332,11 +332,18 @@ For each lag the quotient is signed Q8.16 (24 bits), truncated toward zero:
 
 .. code-block:: text
 
-   s = 16 + EI - EM
+   s = 16 + EI - EM + SCALE
    q = sign(CI) * floor(|CI| * 2**s / CM)       (2**s with s < 0 is a right shift
                                                  of |CI| before the division)
    q = 0                   when CM <= 0, or the lag has no mask overlap
    q limited to -2**23 .. 2**23 - 1, setting the sticky bit QUOT_CLAMP
+
+``SCALE`` is the register ``CORR_SCALE`` (0 to 31). The count enters the
+first pass at 2^12 times the weight of an intensity count, and both
+correlations are products of two spectra, so with ``SCALE`` at 0 the
+quotient is the ratio of the two correlations times 2^-24. Weak data then
+truncates to zero. ``SCALE`` moves the ratio up to where the expected
+intensity puts it, and the quotient is the ratio times 2^(SCALE - 24).
 
 A lag ``t`` has mask overlap when some angle ``n`` has a non-zero count
 both at ``n`` and at ``(n + t) mod 64`` in the ring. Without overlap the
@@ -354,7 +361,7 @@ normalized one, so that sums from different frames add:
 
    pw[k] = floor(mant_I[k] * 2**(exp_I[k] - 16))    (0 when mant_I is 0)
 
-``pw`` is below 2**31.
+``pw`` is below 2**30.
 
 Running sums
 ============
@@ -409,7 +416,8 @@ the write ends with ``pslverr`` and has no effect.
   set in ``IRQ_STATUS``.
 
 From the accepted command until the last readout beat is accepted, writes
-to ``FRAMES``, ``CENTER_X``, ``CENTER_Y``, ``THRESHOLD`` and ``STOP`` end with
+to ``FRAMES``, ``CENTER_X``, ``CENTER_Y``, ``THRESHOLD``, ``STOP`` and
+``CORR_SCALE`` end with
 ``pslverr`` and have no effect, so that one run has one geometry.
 
 Resets and the clock-domain crossings
@@ -582,7 +590,7 @@ cycles), ``power_valid``, ``power_k[5:0]``, ``power_value[31:0]``,
 ``start``), ``done`` pulse after the last feed sample; ``scan_en``.
 
 ``corr_div``: ``in_valid``, ``in_pos[5:0]``, ``in_ci[21:0]``,
-``in_cm[21:0]``, ``exp_i[5:0]``, ``exp_m[5:0]``, ``mask_map[63:0]``
+``in_cm[21:0]``, ``exp_i[5:0]``, ``exp_m[5:0]``, ``scale[4:0]``, ``mask_map[63:0]``
 (captured with the sample at ``in_pos`` 0 of each block); out ``q_valid``, ``q_pos[5:0]``, ``q[23:0]``, fixed
 latency; ``clamp`` pulse; ``scan_en``.
 

@@ -5,6 +5,10 @@ export PLATFORM    = asap7
 export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
 export SDC_FILE      = constraints/func.sdc
 
+# ORFS unsets SDC_FILE after synthesis, so later hooks that read the
+# constraints again find them under this name.
+export FUNC_SDC_FILE = $(SDC_FILE)
+
 # The flow reads func.sdc with scan_en left free, so that timing-driven
 # placement and the later hold repair see the scan shift paths. Sign-off holds
 # scan_en by case analysis in each mode.

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails, M5 and M6 straps as on the platform, M8 and M9 straps on
-# top with the block's supply pins on M9. M7 is left to signals except for
-# the via stacks that join M6 to M8.
+# top with the block's supply pins on M9. M7 carries only narrow links from
+# M6 up to M8, under the M9 straps, and is otherwise left to signals.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -17,6 +17,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
@@ -27,7 +28,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 arrays stand 34 nm apart against the 45 nm rule
 # (V6.S.1-2-3), and its V8 arrays break the GDS wire check, so both
 # connections get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
@@ -35,9 +37,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # mirrored macros are crossed by the M5 straps, the turned 256x256 by M6.
 
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
-    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+    -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macro_upright -layers {M4 M5}
 
 define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
+    -cells fakeram7_256x256 -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macro_turned -layers {M4 M6}

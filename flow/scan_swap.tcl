@@ -38,3 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 puts "Swapped $swapped flops to SDFH scan flops."
+
+# The crossing exceptions name pins of the flops just rebuilt, which STA has
+# now dropped from them. The next steps get the constraints as written, read
+# again against the scan netlist.
+proc orfs_write_sdc {output_file} {
+    file copy -force $::env(FUNC_SDC_FILE) $output_file
+}

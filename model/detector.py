@@ -14,6 +14,7 @@ def workload_config(frames=4):
         thresholds=[threshold_of_radius(r) for r in radii],
         stops=[stop_word(58, 64, 66, 127), 0, 0, 0],
         frames=frames,
+        corr_scale=2,
     )
 
 
@@ -25,6 +26,7 @@ def outside_config(frames=2):
         thresholds=[threshold_of_radius(r) for r in radii],
         stops=[stop_word(0, 20, 100, 127), 0, 0, 0],
         frames=frames,
+        corr_scale=4,
     )
 
 
@@ -85,7 +87,7 @@ def gap_config(frames=2):
         0,
     ]
     return Config(center_q12_4(cx), center_q12_4(cy),
-                  [threshold_of_radius(r) for r in radii], stops, frames)
+                  [threshold_of_radius(r) for r in radii], stops, frames, corr_scale=5)
 
 
 def gap_frame(config, seed):

@@ -31,6 +31,7 @@ CENTER_X = 0x018
 CENTER_Y = 0x01C
 THRESHOLD = 0x020
 STOP = 0x060
+CORR_SCALE = 0x070
 STALL_CYCLES = 0x080
 CONFLICT_CYCLES = 0x084
 FRAMES_DONE = 0x088
@@ -114,12 +115,13 @@ def half22(value):
 # CONFIGURATION
 
 class Config:
-    def __init__(self, center_x=0, center_y=0, thresholds=None, stops=None, frames=1):
+    def __init__(self, center_x=0, center_y=0, thresholds=None, stops=None, frames=1, corr_scale=0):
         self.center_x = center_x
         self.center_y = center_y
         self.thresholds = list(thresholds) if thresholds else [0] * RINGS
         self.stops = list(stops) if stops else [0] * 4
         self.frames = frames
+        self.corr_scale = corr_scale
 
     def writes(self):
         writes = [
@@ -129,6 +131,7 @@ class Config:
         ]
         writes += [(THRESHOLD + 4 * i, t & 0xFFFFFFFF) for i, t in enumerate(self.thresholds)]
         writes += [(STOP + 4 * k, s & 0xFFFFFFFF) for k, s in enumerate(self.stops)]
+        writes += [(CORR_SCALE, self.corr_scale & 0x1F)]
         return writes
 
     def key(self):
@@ -394,11 +397,11 @@ def mask_word(counts):
     return sum(1 << n for n, c in enumerate(counts) if c)
 
 
-def divide(ci, cm, exp_i, exp_m, overlap):
+def divide(ci, cm, exp_i, exp_m, overlap, scale=0):
     """Returns the Q8.16 quotient and whether it was clamped."""
     if cm <= 0 or not overlap:
         return 0, False
-    shift = 16 + exp_i - exp_m
+    shift = 16 + exp_i - exp_m + scale
     magnitude = abs(ci)
     magnitude = magnitude << shift if shift >= 0 else magnitude >> -shift
     quotient = magnitude // cm
@@ -417,7 +420,7 @@ class RingResult:
     pass
 
 
-def transform_ring(sums, counts):
+def transform_ring(sums, counts, scale=0):
     result = RingResult()
     result.sums = sums
     result.counts = counts
@@ -450,7 +453,7 @@ def transform_ring(sums, counts):
     result.quotient = []
     result.clamped = 0
     for p in range(ANGLES):
-        q, clamped = divide(result.ci[p], result.cm[p], ring_exp_i, ring_exp_m, result.overlap[p])
+        q, clamped = divide(result.ci[p], result.cm[p], ring_exp_i, ring_exp_m, result.overlap[p], scale)
         result.quotient.append(q)
         result.clamped += clamped
     return result
@@ -559,7 +562,7 @@ class Engine:
             if data & 1:
                 self.run_done = False
             return True
-        locked = (address in (FRAMES, CENTER_X, CENTER_Y)
+        locked = (address in (FRAMES, CENTER_X, CENTER_Y, CORR_SCALE)
                   or THRESHOLD <= address < THRESHOLD + 4 * RINGS
                   or STOP <= address < STOP + 16)
         if not locked:
@@ -572,6 +575,8 @@ class Engine:
             self.config.center_x = signed(data, 16)
         elif address == CENTER_Y:
             self.config.center_y = signed(data, 16)
+        elif address == CORR_SCALE:
+            self.config.corr_scale = data & 0x1F
         elif address < STOP:
             self.config.thresholds[(address - THRESHOLD) // 4] = data & 0xFFFFFFFF
         else:
@@ -628,7 +633,7 @@ class Engine:
         self.conflict_cycles += conflicts
 
         for ring in range(RINGS):
-            result = transform_ring(*buffer.read_ring(ring))
+            result = transform_ring(*buffer.read_ring(ring), self.config.corr_scale)
             if result.clamped:
                 self.status |= QUOT_CLAMP
                 record.status |= QUOT_CLAMP

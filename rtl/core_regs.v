@@ -19,6 +19,7 @@ module core_regs (
     output reg  [511:0] thresholds,
     output reg  [127:0] stops,
     output reg  [15:0]  frames,
+    output reg  [4:0]   corr_scale,
     output reg          run_start,
     output reg          irq,
 
@@ -51,6 +52,7 @@ module core_regs (
     localparam [9:0] ADDR_FRAMES = 10'h005;
     localparam [9:0] ADDR_CENTER_X = 10'h006;
     localparam [9:0] ADDR_CENTER_Y = 10'h007;
+    localparam [9:0] ADDR_CORR_SCALE = 10'h01C;
     localparam [9:0] ADDR_STALL = 10'h020;
     localparam [9:0] ADDR_CONFLICT = 10'h021;
     localparam [9:0] ADDR_FRAMES_DONE = 10'h022;
@@ -117,11 +119,11 @@ module core_regs (
     wire       start_ok;
     wire [3:0] threshold_index;
 
-    assign in_low_block = (cmd_addr[9:5] == 5'd0) & (cmd_addr[4:2] != 3'b111);
+    assign in_low_block = (cmd_addr[9:5] == 5'd0) & ((cmd_addr[4:2] != 3'b111) | (cmd_addr[1:0] == 2'b00));
     assign in_counter_block = (cmd_addr[9:2] == 8'h08);
     assign is_threshold = (cmd_addr[9:5] == 5'd0) & (cmd_addr[4] ^ cmd_addr[3]);
     assign is_stop = (cmd_addr[9:2] == 8'h06);
-    assign is_locked = is_threshold | is_stop | (cmd_addr == ADDR_FRAMES) | (cmd_addr == ADDR_CENTER_X) | (cmd_addr == ADDR_CENTER_Y);
+    assign is_locked = is_threshold | is_stop | (cmd_addr == ADDR_FRAMES) | (cmd_addr == ADDR_CENTER_X) | (cmd_addr == ADDR_CENTER_Y) | (cmd_addr == ADDR_CORR_SCALE);
     assign is_read_only = in_counter_block | (cmd_addr == ADDR_ID);
     assign is_start = (cmd_addr == ADDR_CONTROL) & cmd_wdata[0];
     assign threshold_index = cmd_addr[3:0] - 4'd8;
@@ -143,6 +145,7 @@ module core_regs (
             ADDR_FRAMES: read_data = {16'd0, frames};
             ADDR_CENTER_X: read_data = {16'd0, center_x};
             ADDR_CENTER_Y: read_data = {16'd0, center_y};
+            ADDR_CORR_SCALE: read_data = {27'd0, corr_scale};
             ADDR_STALL: read_data = stall_count;
             ADDR_CONFLICT: read_data = conflict_count;
             ADDR_FRAMES_DONE: read_data = {16'd0, frames_done};
@@ -181,6 +184,7 @@ module core_regs (
             frames <= 16'd0;
             center_x <= 16'd0;
             center_y <= 16'd0;
+            corr_scale <= 5'd0;
             thresholds <= 512'd0;
             stops <= 128'd0;
             irq_enable <= 1'b0;
@@ -196,6 +200,9 @@ module core_regs (
                 end
                 if (cmd_addr == ADDR_CENTER_Y) begin
                     center_y <= cmd_wdata[15:0];
+                end
+                if (cmd_addr == ADDR_CORR_SCALE) begin
+                    corr_scale <= cmd_wdata[4:0];
                 end
                 if (cmd_addr == ADDR_IRQ_ENABLE) begin
                     irq_enable <= cmd_wdata[0];

@@ -9,6 +9,7 @@ module corr_div (
     input  wire [21:0] in_cm,
     input  wire [5:0]  exp_i,
     input  wire [5:0]  exp_m,
+    input  wire [4:0]  scale,
     input  wire [63:0] mask_map,
     output wire        q_valid,
     output wire [5:0]  q_pos,
@@ -36,10 +37,10 @@ module corr_div (
     reg        [5:0]  a_pos;
     reg        [21:0] a_ci;
     reg        [21:0] a_cm;
-    reg signed [7:0]  block_shift;  // 16 + EI - EM, -41 to 73
+    reg signed [7:0]  block_shift;  // 16 + EI - EM + scale, -41 to 104
     reg        [63:0] block_map;
 
-    wire signed [7:0] shift_next = 8'sd16 + {{2{exp_i[5]}}, exp_i} - {{2{exp_m[5]}}, exp_m};
+    wire signed [7:0] shift_next = 8'sd16 + {{2{exp_i[5]}}, exp_i} - {{2{exp_m[5]}}, exp_m} + {3'd0, scale};
 
     always @(posedge gated_clk) begin
         if (rst)

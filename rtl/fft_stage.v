@@ -13,17 +13,36 @@ module fft_stage (
     output reg  [21:0] out_im
 );
 
-    // Round half to even of v/2. The only result outside 22 bits is +2^21,
-    // from (2^21 - 1) - (-2^21), and it is clamped to 2^21 - 1.
-    function [21:0] half;
-        input [22:0] value;
-        reg   [22:0] rounded;
+    // Round half to even of (a + b)/2 and (a - b)/2 on the halved operands.
+    // Whether the exact half is a tie, and the parity it rounds against, both
+    // follow from the two low bits of a and b, so the rounding enters as a
+    // carry in rather than as an increment after the adder.
+    function [21:0] half_sum;
+        input [21:0] a;
+        input [21:0] b;
+        reg          carry;
         begin
-            rounded = {value[22], value[22:1]} + {22'd0, value[0] & value[1]};
-            if (rounded[22] != rounded[21])
-                half = {rounded[22], {21{rounded[21]}}};
+            carry = (a[0] & b[0]) | ((a[0] ^ b[0]) & (a[1] ^ b[1]));
+            half_sum = {a[21], a[21:1]} + {b[21], b[21:1]} + {21'd0, carry};
+        end
+    endfunction
+
+    // The difference can need a carry of two, so the adjustment is a small
+    // third operand. Its one result outside 22 bits, +2^21 from
+    // (2^21 - 1) - (-2^21), is clamped to 2^21 - 1.
+    function [21:0] half_difference;
+        input [21:0] a;
+        input [21:0] b;
+        reg   [1:0]  adjust;
+        reg   [22:0] total;
+        begin
+            adjust[1] = a[0] & ~b[0] & (a[1] ^ b[1]);
+            adjust[0] = ~((a[0] ^ b[0]) & (a[1] ^ b[1]));
+            total = {{2{a[21]}}, a[21:1]} + {{2{~b[21]}}, ~b[21:1]} + {21'd0, adjust};
+            if (total[22] != total[21])
+                half_difference = {total[22], {21{~total[22]}}};
             else
-                half = rounded[21:0];
+                half_difference = total[21:0];
         end
     endfunction
 
@@ -31,23 +50,23 @@ module fft_stage (
     wire [21:0] operand_re = rotate ? in_im : in_re;
     wire [21:0] operand_im = rotate ? in_re : in_im;
 
-    wire [22:0] re_plus = {delayed_re[21], delayed_re} + {operand_re[21], operand_re};
-    wire [22:0] re_minus = {delayed_re[21], delayed_re} - {operand_re[21], operand_re};
-    wire [22:0] im_plus = {delayed_im[21], delayed_im} + {operand_im[21], operand_im};
-    wire [22:0] im_minus = {delayed_im[21], delayed_im} - {operand_im[21], operand_im};
+    wire [21:0] re_sum = half_sum(delayed_re, operand_re);
+    wire [21:0] re_difference = half_difference(delayed_re, operand_re);
+    wire [21:0] im_plus = half_sum(delayed_im, operand_im);
+    wire [21:0] im_minus = half_difference(delayed_im, operand_im);
 
     // -j*b = (b_im, -b_re), so the imaginary sum and difference swap
-    wire [22:0] im_sum = rotate ? im_minus : im_plus;
-    wire [22:0] im_difference = rotate ? im_plus : im_minus;
+    wire [21:0] im_sum = rotate ? im_minus : im_plus;
+    wire [21:0] im_difference = rotate ? im_plus : im_minus;
 
     // DIFFERENCE INTO THE DELAY LINE
-    assign feedback_re = second ? half(re_minus) : in_re;
-    assign feedback_im = second ? half(im_difference) : in_im;
+    assign feedback_re = second ? re_difference : in_re;
+    assign feedback_im = second ? im_difference : in_im;
 
     // SUM OR DELAYED DIFFERENCE OUT
     always @(posedge clk) begin
-        out_re <= second ? half(re_plus) : delayed_re;
-        out_im <= second ? half(im_sum) : delayed_im;
+        out_re <= second ? re_sum : delayed_re;
+        out_im <= second ? im_sum : delayed_im;
     end
 
 endmodule

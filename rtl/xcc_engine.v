@@ -76,6 +76,7 @@ module xcc_engine (
     wire [511:0] thresholds;
     wire [127:0] stops;
     wire [15:0]  frames;
+    wire [4:0]   corr_scale;
     wire         run_start;
 
     wire         xf_busy;
@@ -131,6 +132,7 @@ module xcc_engine (
         .thresholds         (thresholds),
         .stops              (stops),
         .frames             (frames),
+        .corr_scale         (corr_scale),
         .run_start          (run_start),
         .irq                (regs_irq),
         .busy               (xf_busy),
@@ -549,6 +551,7 @@ module xcc_engine (
         .in_cm    (div_in_cm),
         .exp_i    (sep_exp_i),
         .exp_m    (sep_exp_m),
+        .scale    (corr_scale),
         .mask_map (div_mask_map),
         .q_valid  (div_q_valid),
         .q_pos    (div_q_pos),

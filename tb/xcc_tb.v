@@ -39,7 +39,6 @@ module xcc_tb;
     localparam [31:0] ID_VALUE = 32'h5843_4301;
     localparam [31:0] BUSY = 32'h0000_0001;
     localparam [31:0] STICKY_MASK = 32'h0000_3F00;
-    localparam [31:0] FRAMING_ERROR = 32'h0000_2000;
     localparam [31:0] STOP_MASK = 32'hFF7F_7F7F;
 
     // PORTS
@@ -105,8 +104,8 @@ module xcc_tb;
     integer clk_low_ps;
     real pclk_phase_ns;
     integer errors;
+    integer result_mismatches;
     integer cycle;            // clk rising edges since time 0
-    integer pclk_cycle;
     reg bench_started;        // power-up reset done, outputs are judged
     reg [31:0] random_state;
 
@@ -162,7 +161,6 @@ module xcc_tb;
     integer expected_count;
     integer case_frames;      // whole frames in frames.hex
     integer run_frames;       // FRAMES as programmed, 0 read as 1
-    string case_name;
     reg [31:0] expected_sticky;
     reg [31:0] expected_irq_status;
     integer expected_runs;
@@ -246,7 +244,6 @@ module xcc_tb;
 
     task automatic load_case(input string name);
         begin
-            case_name = name;
             expected_runs = 0;
             expected_sticky = 32'h0;
             expected_irq_status = 32'h1;
@@ -310,9 +307,6 @@ module xcc_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
-    always @(posedge pclk)
-        pclk_cycle <= pclk_cycle + 1;
-
     // RESET EDGE COUNTS
     integer rst_low_edges;    // clk edges since rst_n fell
     integer rst_high_edges;   // clk edges since rst_n rose
@@ -371,7 +365,6 @@ module xcc_tb;
     reg stream_restart;
     integer stream_restart_index;
     integer stream_accepted;
-    integer stream_last_accept_cycle;
     integer frame_first_cycle [0:MAX_FRAMES-1];
     integer frame_last_cycle [0:MAX_FRAMES-1];
 
@@ -383,7 +376,6 @@ module xcc_tb;
                 frame_last_cycle[(stream_next / FRAME_BEATS) % MAX_FRAMES] = cycle;
             stream_next = stream_next + 1;
             stream_accepted = stream_accepted + 1;
-            stream_last_accept_cycle = cycle;
             s_axis_tvalid = 1'b0;
         end
 
@@ -477,7 +469,6 @@ module xcc_tb;
     reg result_waiting;           // valid and not ready at the last edge
     reg [63:0] result_held_data;
     reg result_held_last;
-    integer result_mismatches;
     integer result_valid_cycle;   // first cycle with tvalid in the readout
     integer result_done_cycle;    // cycle of the tlast handshake
     integer result_accepted;
@@ -1023,7 +1014,7 @@ module xcc_tb;
             // run 2 on the next frames
             start_run("run 2");
             expect_results(RUN_BEATS, RUN_BEATS, 100);
-            stream(frames * FRAME_BEATS, 2 * frames * FRAME_BEATS, 100);
+            stream(run_start_beat[2], run_start_beat[2] + frames * FRAME_BEATS, 100);
             wait_stream(frames * FRAME_BEATS * 2, "run 2");
             wait_results(40000, "run 2");
             wait_irq(200, "run 2");
@@ -1043,6 +1034,17 @@ module xcc_tb;
         end
     endtask
 
+    // ANY SINGLE-RUN CASE
+    task automatic test_case;
+        string name;
+        begin
+            if (!$value$plusargs("case=%s", name))
+                name = "workload";
+            load_case(name);
+            run_case(75, 75, name);
+        end
+    endtask
+
     // BEAM CENTER OUTSIDE THE MODULE
     task automatic test_outside_center;
         begin
@@ -1055,6 +1057,13 @@ module xcc_tb;
     task automatic test_framing;
         begin
             load_case("framing");
+            if (run_frames != 1)
+                fail("framing: the case no longer runs one frame");
+
+            // FRAMES 0 runs one frame
+            for (integer n = 0; n < config_count; n = n + 1)
+                if (config_words[n][43:32] == ADDR_FRAMES)
+                    config_words[n][31:0] = 32'h0;
             run_case(60, 80, "framing");
         end
     endtask
@@ -1226,6 +1235,8 @@ module xcc_tb;
                 @(posedge clk);
                 extra = extra + 1;
             end
+            if (result_next < 300)
+                fail($sformatf("readout reset: only %0d result beats before the reset", result_next));
             @(negedge clk);
             result_checking = 1'b0;
             rst_n = 1'b0;
@@ -1243,9 +1254,6 @@ module xcc_tb;
             check_reset_values("after the readout reset");
 
             // the next run is whole
-            for (integer n = 0; n < config_count; n = n + 1)
-                if (config_words[n][43:32] == ADDR_FRAMES && run_frames == 1)
-                    config_words[n][31:0] = 32'h0;
             run_case(80, 70, "run after resets");
         end
     endtask
@@ -1268,11 +1276,10 @@ module xcc_tb;
             shadow_reset;
 
             // rst_n at each clk offset against a write and a read. Offset 0
-            // is the first clk falling edge after the setup edge. The core
-            // side answers within about one clk cycle of that edge, so the
-            // sweep starts five cycles early to bracket the change from
-            // pslverr to OKAY.
-            for (integer offset = -5; offset <= 12; offset = offset + 1) begin
+            // is the first clk falling edge after the setup edge, and the
+            // negative offsets reach back to the start of the setup phase,
+            // so the sweep spans the change from pslverr to OKAY.
+            for (integer offset = -$rtoi(4.9 / period_ns); offset <= 12; offset = offset + 1) begin
                 for (integer kind = 0; kind < 2; kind = kind + 1) begin
                     write = kind == 0;
                     value = 32'h0000_A500 | (offset + 5) << 4 | kind;
@@ -1438,7 +1445,7 @@ module xcc_tb;
     endtask
 
     // RESETS FROM A RANDOM STATE
-    task automatic scramble(input string what);
+    task automatic scramble;
         reg [11:0] address;
         reg [31:0] value;
         integer span;
@@ -1477,7 +1484,6 @@ module xcc_tb;
         reg [11:0] target;
         reg [31:0] old_value;
         reg [31:0] new_value;
-        reg [31:0] value;
         reg [31:0] status_before;
         integer index;
         integer lead_ps;
@@ -1486,7 +1492,7 @@ module xcc_tb;
             shadow_reset;
 
             // rst_n alone, an APB write in flight
-            scramble("rst_n alone");
+            scramble;
             target = register_address(5 + random_below(23));
             fork
                 apb_access(1'b1, target, random32(0));
@@ -1506,7 +1512,7 @@ module xcc_tb;
             check_reset_values("after rst_n alone from a random state");
 
             // presetn alone keeps the core, an APB write in flight
-            scramble("presetn alone");
+            scramble;
             apb_read(ADDR_STATUS, status_before);
             target = register_address(5 + random_below(23));
             index = register_index(target);
@@ -1536,7 +1542,7 @@ module xcc_tb;
             apb_check(ADDR_STATUS, status_before, BUSY, "BUSY kept through presetn");
 
             // both resets at their minimum, started apart by up to 30 ns
-            scramble("both resets");
+            scramble;
             lead_ps = random_below(60001) - 30000;
             fork
                 begin
@@ -1583,7 +1589,6 @@ module xcc_tb;
     initial begin
         errors = 0;
         cycle = 0;
-        pclk_cycle = 0;
         bench_started = 1'b0;
         rst_low_edges = 0;
         rst_high_edges = 0;
@@ -1610,7 +1615,6 @@ module xcc_tb;
         stream_restart = 1'b0;
         stream_restart_index = 0;
         stream_accepted = 0;
-        stream_last_accept_cycle = 0;
         result_next = 0;
         result_stop = 0;
         result_checking = 1'b1;
@@ -1666,6 +1670,8 @@ module xcc_tb;
             test_two_runs;
         else if (test_name == "beamstop_gap")
             test_beamstop_gap;
+        else if (test_name == "case")
+            test_case;
         else if (test_name == "outside_center")
             test_outside_center;
         else if (test_name == "framing")

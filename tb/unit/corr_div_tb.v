@@ -35,6 +35,7 @@ module corr_div_tb;
         .in_cm    (in_cm),
         .exp_i    (exp_i),
         .exp_m    (exp_m),
+        .scale    (5'd0),
         .mask_map (mask_map),
         .q_valid  (q_valid),
         .q_pos    (q_pos),

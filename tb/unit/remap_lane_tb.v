@@ -7,7 +7,7 @@ module remap_lane_tb;
 
     reg [1023:0] vector_dir;
 
-    reg [31:0] config_words [0:21*64-1];
+    reg [31:0] config_words [0:22*64-1];
     reg [63:0] vectors [0:32767];
 
     reg          clk = 1'b0;
@@ -115,12 +115,12 @@ module remap_lane_tb;
     task load_config;
         input integer number;
         begin
-            center_x = config_words[21*number][15:0];
-            center_y = config_words[21*number + 1][15:0];
+            center_x = config_words[22*number][15:0];
+            center_y = config_words[22*number + 1][15:0];
             for (word = 0; word < 16; word = word + 1)
-                thresholds[32*word +: 32] = config_words[21*number + 2 + word];
+                thresholds[32*word +: 32] = config_words[22*number + 2 + word];
             for (word = 0; word < 4; word = word + 1)
-                stops[32*word +: 32] = config_words[21*number + 18 + word];
+                stops[32*word +: 32] = config_words[22*number + 18 + word];
         end
     endtask
 
@@ -181,9 +181,10 @@ module remap_lane_tb;
         end
         for (drain = 0; drain < LATENCY + 1; drain = drain + 1)
             present(1'b0, 64'd0);
-        @(negedge clk);
+        advance = 1'b0;
+        repeat (2) @(negedge clk);
 
-        if (checked != captured - LATENCY - 1 + 1 && checked != captured) begin
+        if (checked != captured - LATENCY + 1) begin
             errors = errors + 1;
             $display("ERROR checked %0d of %0d items", checked, captured);
         end

@@ -138,7 +138,7 @@ module xform_ctrl_tb;
     corr_div u_div (
         .clk (clk), .rst (rst), .scan_en (1'b0),
         .in_valid (div_in_valid), .in_pos (div_in_pos), .in_ci (div_in_ci), .in_cm (div_in_cm),
-        .exp_i (sep_exp_i), .exp_m (sep_exp_m), .mask_map (div_mask_map),
+        .exp_i (sep_exp_i), .exp_m (sep_exp_m), .scale (5'd0), .mask_map (div_mask_map),
         .q_valid (div_q_valid), .q_pos (div_q_pos), .q (div_q), .clamp (div_clamp)
     );
 
