@@ -66,10 +66,13 @@
       "+test=workload",
       "+test=two_runs",
       "+test=beamstop_gap",
+      "+test=outside_center",
+      "+test=framing",
       "+test=registers",
       "+test=stream_reset",
       "+test=apb_reset",
-      "+test=random_reset"
+      "+test=random_reset +seed=1",
+      "+test=random_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_edge -max 4500 $scan_outputs
     set_output_delay {*}$core_edge -min 0 $scan_outputs
 } else {
+    if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+        # The flow leaves scan_en free, so its paths to the SE pins need a
+        # start. They are static in both modes of sign-off, so the ideal edge
+        # serves.
+        set_input_delay {*}$core_edge 0 [get_ports scan_en]
+    }
     # In func mode scan_out still shows the last flop of each chain. The scan
     # ports take the budgets of the streams on their edges, so that no
     # endpoint is left unconstrained and the flow, which leaves scan_en free,

@@ -12,11 +12,11 @@ set chain_count 8
 # FLOPS BY DOMAIN
 set pclk_flops {}
 foreach cell [all_registers -clock pclk -cells] {
-    dict set pclk_flops [get_full_name $cell] 1
+    dict set pclk_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 set clk_flops {}
 foreach cell [all_registers -clock clk -cells] {
-    dict set clk_flops [get_full_name $cell] 1
+    dict set clk_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 set clk_entries {}
@@ -104,8 +104,11 @@ proc input_net {port} {
         $term connect $net
     }
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [output_net [[lindex $loads 0] getInst] Y]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set net [output_net $buffer Y]
+        }
     }
     return $net
 }

@@ -3,7 +3,7 @@
 # out. The second table gives each unit's cell area by zone.
 
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / $dbu}]
 set core_width [expr {[$core dx] / $dbu}]

@@ -3,8 +3,8 @@ module fft_cmul (
     input  wire        clk,
     input  wire [21:0] in_re,
     input  wire [21:0] in_im,
-    input  wire [15:0] cosine,
-    input  wire [15:0] sine,
+    input  wire [15:0] cosine,       // one cycle ahead of in_re and in_im
+    input  wire [15:0] sine,         // one cycle ahead of in_re and in_im
     output reg  [21:0] out_re,
     output reg  [21:0] out_im
 );
@@ -15,39 +15,43 @@ module fft_cmul (
     // carries their corrections together with the 2^13 of the Q14 rounding.
     localparam [38:0] BIAS = 39'd8192 - (39'd21845 << 24);
 
-    // Booth digit of bits {b[2i+1], b[2i], b[2i-1]} as {negative, double, single}
-    function [2:0] booth_digit;
-        input [2:0] bits;
-        input       flip;
+    // Booth digits of bits {b[2i+1], b[2i], b[2i-1]}, {negative, double, single} each
+    function [23:0] booth_digits;
+        input [15:0] coefficient;
+        reg   [16:0] extended;
+        reg   [2:0]  bits;
+        integer      i;
         begin
-            booth_digit[0] = bits[1] ^ bits[0];
-            booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-            booth_digit[2] = bits[2] ^ flip;
+            extended = {coefficient, 1'b0};
+            for (i = 0; i < 8; i = i + 1) begin
+                bits = extended[2*i +: 3];
+                booth_digits[3*i] = bits[1] ^ bits[0];
+                booth_digits[3*i+1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+                booth_digits[3*i+2] = bits[2];
+            end
         end
     endfunction
 
     // Eight rows of z times the coefficient, or its negative when flip is set
     function [8*39-1:0] booth_rows;
         input [21:0] z;
-        input [15:0] coefficient;
+        input [23:0] digits;
         input        flip;
-        reg   [16:0] extended;
         reg   [2:0]  digit;
         reg   [23:0] magnitude;
         reg   [23:0] value;
         reg   [38:0] row;
         integer      i;
         begin
-            extended = {coefficient, 1'b0};
             for (i = 0; i < 8; i = i + 1) begin
-                digit = booth_digit(extended[2*i +: 3], flip);
+                digit = digits[3*i +: 3];
                 if (digit[0])
                     magnitude = {{2{z[21]}}, z};
                 else if (digit[1])
                     magnitude = {z[21], z, 1'b0};
                 else
                     magnitude = 24'd0;
-                value = digit[2] ? ~magnitude : magnitude;
+                value = (digit[2] ^ flip) ? ~magnitude : magnitude;
                 row = {15'd0, ~value[23], value[22:0]};
                 booth_rows[39*i +: 39] = row << (2 * i);
             end
@@ -56,13 +60,13 @@ module fft_cmul (
 
     // The +1 of every negated row, at bit 2i
     function [38:0] booth_negatives;
-        input [15:0] coefficient;
+        input [23:0] digits;
         input        flip;
         integer      i;
         begin
             booth_negatives = 39'd0;
             for (i = 0; i < 8; i = i + 1)
-                booth_negatives[2*i] = coefficient[2*i+1] ^ flip;
+                booth_negatives[2*i] = digits[3*i+2] ^ flip;
         end
     endfunction
 
@@ -118,16 +122,27 @@ module fft_cmul (
         end
     endfunction
 
+    // COEFFICIENT RECODING
+    // The twiddle arrives a cycle early so that its recoding is off the
+    // product path.
+    reg [23:0] cosine_digits;
+    reg [23:0] sine_digits;
+
+    always @(posedge clk) begin
+        cosine_digits <= booth_digits(cosine);
+        sine_digits <= booth_digits(sine);
+    end
+
     // PARTIAL PRODUCTS
     // re = zr*c + zi*s, im = zi*c - zr*s
-    wire [18*39-1:0] re_rows = {BIAS | booth_negatives(cosine, 1'b0),
-                                booth_negatives(sine, 1'b0),
-                                booth_rows(in_im, sine, 1'b0),
-                                booth_rows(in_re, cosine, 1'b0)};
-    wire [18*39-1:0] im_rows = {BIAS | booth_negatives(cosine, 1'b0),
-                                booth_negatives(sine, 1'b1),
-                                booth_rows(in_re, sine, 1'b1),
-                                booth_rows(in_im, cosine, 1'b0)};
+    wire [18*39-1:0] re_rows = {BIAS | booth_negatives(cosine_digits, 1'b0),
+                                booth_negatives(sine_digits, 1'b0),
+                                booth_rows(in_im, sine_digits, 1'b0),
+                                booth_rows(in_re, cosine_digits, 1'b0)};
+    wire [18*39-1:0] im_rows = {BIAS | booth_negatives(cosine_digits, 1'b0),
+                                booth_negatives(sine_digits, 1'b1),
+                                booth_rows(in_re, sine_digits, 1'b1),
+                                booth_rows(in_im, cosine_digits, 1'b0)};
 
     reg [77:0] re_partial;
     reg [77:0] im_partial;

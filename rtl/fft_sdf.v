@@ -89,9 +89,10 @@ module fft_sdf (
     // STAGE CONTROLS
     // Offsets are the cycles from the input register to each stage's input,
     // modulo 64, and every control is registered one cycle ahead of its
-    // sample. The twiddle index is two cycles ahead because the ROM is
-    // registered too. A BF2II rotates in the whole second half of its block,
-    // since the rotation only matters where the pair is formed.
+    // sample. The twiddle index is two cycles ahead because the twiddle is
+    // registered once more inside the multiplier. A BF2II rotates in the
+    // whole second half of its block, since the rotation only matters where
+    // the pair is formed.
     localparam [5:0] AT_STAGE_16 = 33;
     localparam [5:0] AT_TWIDDLE_64 = 49;
     localparam [5:0] AT_STAGE_8 = 52;
@@ -206,7 +207,6 @@ module fft_sdf (
     wire [21:0] rotated_64_im;
 
     fft_twiddle u_twiddle_64 (
-        .clk    (gated_clk),
         .index  (twiddle_index_64),
         .cosine (cosine_64),
         .sine   (sine_64)
@@ -277,7 +277,6 @@ module fft_sdf (
     wire [21:0] rotated_16_im;
 
     fft_twiddle u_twiddle_16 (
-        .clk    (gated_clk),
         .index  (twiddle_index_16),
         .cosine (cosine_16),
         .sine   (sine_16)

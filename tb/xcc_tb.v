@@ -30,11 +30,12 @@ module xcc_tb;
     localparam [11:0] ADDR_CENTER_Y = 12'h01C;
     localparam [11:0] ADDR_THRESHOLD = 12'h020;
     localparam [11:0] ADDR_STOP = 12'h060;
+    localparam [11:0] ADDR_CORR_SCALE = 12'h070;
     localparam [11:0] ADDR_STALL_CYCLES = 12'h080;
     localparam [11:0] ADDR_CONFLICT_CYCLES = 12'h084;
     localparam [11:0] ADDR_FRAMES_DONE = 12'h088;
     localparam [11:0] ADDR_XFORM_CYCLES = 12'h08C;
-    localparam integer REGISTERS = 32;
+    localparam integer REGISTERS = 33;
 
     localparam [31:0] ID_VALUE = 32'h5843_4301;
     localparam [31:0] BUSY = 32'h0000_0001;
@@ -104,6 +105,7 @@ module xcc_tb;
     integer clk_low_ps;
     real pclk_phase_ns;
     integer errors;
+    integer reports;
     integer result_mismatches;
     integer cycle;            // clk rising edges since time 0
     reg bench_started;        // power-up reset done, outputs are judged
@@ -133,9 +135,10 @@ module xcc_tb;
     task automatic fail(input string message);
         begin
             errors = errors + 1;
-            if (errors <= MAX_REPORTS)
+            reports = reports + 1;
+            if (reports <= MAX_REPORTS)
                 $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
-            else if (errors == MAX_REPORTS + 1)
+            else if (reports == MAX_REPORTS + 1)
                 $display("BENCH FAIL %s: further failures not shown", test_name);
         end
     endtask
@@ -698,14 +701,14 @@ module xcc_tb;
     function [11:0] register_address;
         input integer index;
         begin
-            register_address = index < 28 ? 4 * index : 4 * index + 16;
+            register_address = index < 29 ? 4 * index : 4 * index + 12;
         end
     endfunction
 
     function integer register_index;
         input reg [11:0] address;
         begin
-            register_index = address < 12'h070 ? address / 4 : address / 4 - 4;
+            register_index = address < 12'h080 ? address / 4 : address / 4 - 3;
         end
     endfunction
 
@@ -728,15 +731,10 @@ module xcc_tb;
                 write_mask = 32'hFFFF_FFFF;
             else if (address >= ADDR_STOP && address < ADDR_STOP + 16)
                 write_mask = STOP_MASK;
+            else if (address == ADDR_CORR_SCALE)
+                write_mask = 32'h1F;
             else
                 write_mask = 32'h0;
-        end
-    endfunction
-
-    function is_locked;
-        input reg [11:0] address;
-        begin
-            is_locked = address >= ADDR_FRAMES && address < ADDR_STOP + 16;
         end
     endfunction
 
@@ -825,14 +823,26 @@ module xcc_tb;
     endtask
 
     // RUN STEPS
+    // The cases start from reset values, so a CORR_SCALE that the case
+    // leaves alone is put back to 0 first.
     task automatic program_config;
         reg [11:0] address;
+        reg scale_written;
         begin
+            scale_written = 1'b0;
+            for (integer n = 0; n < config_count; n = n + 1)
+                if (config_words[n][43:32] == ADDR_CORR_SCALE)
+                    scale_written = 1'b1;
+            if (!scale_written) begin
+                apb_write(ADDR_CORR_SCALE, 32'h0, 1'b0);
+                shadow[register_index(ADDR_CORR_SCALE)] = 32'h0;
+            end
+
             for (integer n = 0; n < config_count; n = n + 1) begin
                 address = config_words[n][43:32];
                 if (address != ADDR_CONTROL) begin
                     apb_write(address, config_words[n][31:0], 1'b0);
-                    if (address < 12'h070)
+                    if (address < 12'h080)
                         shadow[register_index(address)] = config_words[n][31:0] & write_mask(address);
                 end
             end
@@ -1078,7 +1088,7 @@ module xcc_tb;
             check_reset_values("after power-up");
 
             // readback of every writable register
-            for (integer n = 4; n < 28; n = n + 1) begin
+            for (integer n = 4; n < 29; n = n + 1) begin
                 address = register_address(n);
                 value = random32(0);
                 apb_write(address, value, 1'b0);
@@ -1097,7 +1107,7 @@ module xcc_tb;
             apb_refused(1'b1, ADDR_XFORM_CYCLES, 32'h5, "write to XFORM_CYCLES");
             for (integer n = 0; n < 6; n = n + 1) begin
                 case (n)
-                    0: address = 12'h070;
+                    0: address = 12'h074;
                     1: address = 12'h07C;
                     2: address = 12'h090;
                     3: address = 12'h100;
@@ -1116,7 +1126,7 @@ module xcc_tb;
             apb_write(ADDR_IRQ_ENABLE, 32'h1, 1'b0);
             start_run("saturation");
             apb_refused(1'b1, ADDR_CONTROL, 32'h1, "START while busy");
-            for (integer n = 5; n < 28; n = n + 1) begin
+            for (integer n = 5; n < 29; n = n + 1) begin
                 address = register_address(n);
                 if (n < 9 || n > 21) begin
                     apb_refused(1'b1, address, ~shadow[n], "configuration write while busy");
@@ -1351,10 +1361,11 @@ module xcc_tb;
             $display("an APB write takes %0d clk cycles from the call", transfer_clks - 12);
 
             for (integer offset = 0; offset < transfer_clks; offset = offset + 1) begin
-                case (offset % 4)
+                case (offset % 5)
                     0: target = ADDR_CENTER_Y;
                     1: target = ADDR_THRESHOLD + 12'h14;
                     2: target = ADDR_STOP + 12'h8;
+                    3: target = ADDR_CORR_SCALE;
                     default: target = ADDR_FRAMES;
                 endcase
                 other = ADDR_THRESHOLD + 4 * (offset % 16);
@@ -1450,7 +1461,7 @@ module xcc_tb;
         reg [31:0] value;
         integer span;
         begin
-            for (integer n = 4; n < 28; n = n + 1) begin
+            for (integer n = 4; n < 29; n = n + 1) begin
                 address = register_address(n);
                 if (random_below(4) != 0) begin
                     value = random32(0);
@@ -1493,15 +1504,14 @@ module xcc_tb;
 
             // rst_n alone, an APB write in flight
             scramble;
-            target = register_address(5 + random_below(23));
+            target = register_address(5 + random_below(24));
             fork
                 apb_access(1'b1, target, random32(0));
                 begin
                     repeat (random_below(60)) @(negedge clk);
                     #(random_below(800) / 1000.0);
                     rst_n = 1'b0;
-                    repeat (RST_CYCLES) @(posedge clk);
-                    #(period_ns / 4.0);
+                    #(RST_CYCLES * period_ns + 0.013);
                     rst_n = 1'b1;
                 end
             join
@@ -1514,7 +1524,7 @@ module xcc_tb;
             // presetn alone keeps the core, an APB write in flight
             scramble;
             apb_read(ADDR_STATUS, status_before);
-            target = register_address(5 + random_below(23));
+            target = register_address(5 + random_below(24));
             index = register_index(target);
             old_value = shadow[index];
             new_value = random32(0) & write_mask(target);
@@ -1528,8 +1538,7 @@ module xcc_tb;
                     repeat (random_below(80)) @(negedge clk);
                     #(random_below(800) / 1000.0);
                     presetn = 1'b0;
-                    repeat (PRESET_CYCLES) @(posedge pclk);
-                    #(1.7);
+                    #(PRESET_CYCLES * 10.0 + 0.017);
                     presetn = 1'b1;
                 end
             join
@@ -1538,10 +1547,10 @@ module xcc_tb;
                 new_value = old_value;
             stream_halt;
             check_register_range("after presetn alone from a random state", 0, 0, -1, 32'h0);
-            check_register_range("after presetn alone from a random state", 4, 27, index, new_value);
+            check_register_range("after presetn alone from a random state", 4, 28, index, new_value);
             apb_check(ADDR_STATUS, status_before, BUSY, "BUSY kept through presetn");
 
-            // both resets at their minimum, started apart by up to 30 ns
+            // both resets at their minimum length, started up to 30 ns apart
             scramble;
             lead_ps = random_below(60001) - 30000;
             fork
@@ -1549,19 +1558,17 @@ module xcc_tb;
                     if (lead_ps > 0)
                         #(lead_ps / 1000.0);
                     rst_n = 1'b0;
-                    repeat (RST_CYCLES) @(posedge clk);
-                    #(period_ns / 3.0);
+                    #(RST_CYCLES * period_ns + 0.011);
                     rst_n = 1'b1;
                 end
                 begin
                     if (lead_ps < 0)
                         #(-lead_ps / 1000.0);
                     presetn = 1'b0;
-                    repeat (PRESET_CYCLES) @(posedge pclk);
-                    #(2.3);
+                    #(PRESET_CYCLES * 10.0 + 0.019);
                     presetn = 1'b1;
                 end
-                apb_access(1'b1, register_address(5 + random_below(23)), random32(0));
+                apb_access(1'b1, register_address(5 + random_below(24)), random32(0));
             join
             stream_withdraw;
             wait_clear("both resets");
@@ -1588,6 +1595,7 @@ module xcc_tb;
 
     initial begin
         errors = 0;
+        reports = 0;
         cycle = 0;
         bench_started = 1'b0;
         rst_low_edges = 0;

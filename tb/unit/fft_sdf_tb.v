@@ -36,17 +36,32 @@ module fft_sdf_tb;
 
     // VECTORS
     // stimulus: [46] rst, [45] in_valid, [44] in_first, [43:22] re, [21:0] im
-    // expected: [55] compare, [52] busy, [51] out_valid, [50] out_first,
+    // expected: [53] compare, [52] busy, [51] out_valid, [50] out_first,
     //           [49:44] out_pos, [43:22] re, [21:0] im
     reg [31:0] length [0:0];
     reg [46:0] stimulus [0:DEPTH-1];
-    reg [55:0] expected [0:DEPTH-1];
+    reg [53:0] expected [0:DEPTH-1];
 
     integer cycles;
     integer cycle;
     integer passed;
     integer failed;
     integer outputs;
+    integer gated;
+
+    // CLOCK GATE
+    // Every edge must reach the FFT while it holds a block, takes a sample
+    // or is reset, and no other edge may.
+    reg enabled;
+    reg clocked;
+
+    always @(posedge clk) begin
+        enabled <= busy | in_valid | rst;
+    end
+
+    always @(posedge dut.gated_clk) begin
+        clocked <= 1'b1;
+    end
 
     // CLOCK
     initial begin
@@ -56,12 +71,15 @@ module fft_sdf_tb;
 
     task compare;
         input integer index;
-        reg [55:0] want;
+        reg [53:0] want;
         reg        good;
         begin
             want = expected[index];
-            if (want[55]) begin
-                good = busy === want[52] && out_valid === want[51] && out_first === want[50];
+            if (want[53]) begin
+                good = clocked === enabled;
+                if (clocked === 1'b1)
+                    gated = gated + 1;
+                good = good && busy === want[52] && out_valid === want[51] && out_first === want[50];
                 if (want[51]) begin
                     good = good && out_pos === want[49:44];
                     good = good && out_re === want[43:22] && out_im === want[21:0];
@@ -72,11 +90,12 @@ module fft_sdf_tb;
                 end else begin
                     failed = failed + 1;
                     if (failed <= 20)
-                        $display("cycle %0d: got busy %b valid %b first %b pos %0d re %h im %h, want busy %b valid %b first %b pos %0d re %h im %h",
-                                 index, busy, out_valid, out_first, out_pos, out_re, out_im,
-                                 want[52], want[51], want[50], want[49:44], want[43:22], want[21:0]);
+                        $display("cycle %0d: got clock %b busy %b valid %b first %b pos %0d re %h im %h, want clock %b busy %b valid %b first %b pos %0d re %h im %h",
+                                 index, clocked, busy, out_valid, out_first, out_pos, out_re, out_im,
+                                 enabled, want[52], want[51], want[50], want[49:44], want[43:22], want[21:0]);
                 end
             end
+            clocked = 1'b0;
         end
     endtask
 
@@ -87,7 +106,7 @@ module fft_sdf_tb;
     initial begin
         $readmemh({VECTORS, "/cycles.hex"}, length);
         cycles = length[0];
-        if (cycles < 1 || cycles > DEPTH)
+        if ((cycles < 1 || cycles > DEPTH) !== 1'b0)
             $fatal(1, "fft_sdf_tb: no usable vectors in %0s", VECTORS);
         $readmemh({VECTORS, "/stimulus.hex"}, stimulus, 0, cycles - 1);
         $readmemh({VECTORS, "/expected.hex"}, expected, 0, cycles - 1);
@@ -95,6 +114,8 @@ module fft_sdf_tb;
         passed = 0;
         failed = 0;
         outputs = 0;
+        gated = 0;
+        clocked = 1'b0;
         rst = 1'b1;
         in_valid = 1'b0;
         in_first = 1'b0;
@@ -112,9 +133,10 @@ module fft_sdf_tb;
             #10;
         end
 
-        $display("fft_sdf_tb: %0d cycles, %0d output samples compared", cycles, outputs);
+        $display("fft_sdf_tb: %0d cycles, %0d output samples compared, FFT clocked in %0d cycles",
+                 cycles, outputs, gated);
         $display("fft_sdf_tb: %0d passed, %0d failed", passed, failed);
-        if (failed != 0 || outputs == 0)
+        if (failed != 0 || outputs == 0 || gated >= cycles - 1)
             $fatal(1, "fft_sdf_tb: FAIL");
         $finish;
     end

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the fft_sdf unit vectors into tests/cases/unit/fft/.
-
-The arithmetic is the index form of the FFT in pure integers. Every run first
-compares it with numpy's FFT and stops if the two disagree.
-"""
 
 import argparse
 import collections
@@ -336,7 +331,7 @@ def stimulus_lines(cycles):
 def expected_lines(rows):
     lines = [HEADER]
     for cycle, row in enumerate(rows):
-        word = int(cycle > 0) << 55 | row["busy"] << 52 | row["valid"] << 51
+        word = int(cycle > 0) << 53 | row["busy"] << 52 | row["valid"] << 51
         word |= row["first"] << 50 | row["pos"] << 44
         word |= encode(row["re"], 22) << 22 | encode(row["im"], 22)
         lines.append(f"{word:014x}\n")
@@ -372,6 +367,7 @@ def main():
         if not corners[corner]:
             sys.exit(f"gen_fft: the vectors never reach the {corner} case")
     print("gen_fft: " + ", ".join(f"{name} {count}" for name, count in sorted(corners.items())))
+
     files = {"stimulus.hex": stimulus_lines(cycles), "expected.hex": expected_lines(rows),
              "cycles.hex": f"{HEADER}{len(cycles):08x}\n"}
 
