@@ -10,11 +10,13 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK    := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/xcc_engine/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/xcc_engine/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/xcc_engine/base
 
 # The platform sets DONT_USE_CELLS with '=', so ours goes on the command line.
 # To the platform's list we add SLVT, kept for timing repair, and DFFHQx4,
-# which has no scan twin.
+# which has no scan twin. Without DFFHQx4 a flop maps to DFFHQN and its
+# complement, and every ban moves the cover and its delay ("Cell mapping under
+# a dont_use list", Banning cells), so timing is read again after each change.
+# Instantiated cells are not affected: the clock gates stay ICGx1.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -35,20 +37,45 @@ place:
 # FLOW CHECKS (CI)
 # ============================================================================
 
-PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
-# Names that match nothing are only warnings in OpenSTA, so the log of the
-# check is searched for them.
+# The checks judge the database that is there, and flow-check builds it
+# first. Both OpenROAD checks run in the flow's environment, so they read its
+# settings and libraries. OpenSTA only warns about names that match nothing,
+# so the log of check-placed is searched for them.
 .PHONY: flow-check check-placed check-early check-floorplan
-flow-check: check-placed check-early check-floorplan
+flow-check: place
+	$(MAKE) check-placed check-early check-floorplan
 
-check-placed: place
-	mkdir -p $(FLOW_LOGS)
-	openroad -exit -no_init -threads $(NUM_CORES) flow/check_placed.tcl 2>&1 | tee $(FLOW_LOGS)/check_placed.log
+check-placed:
+	$(ORFS) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$(PLACED_ODB)
 	! grep -E "\[(WARNING|ERROR) STA-[0-9]+\] .*'.*' not found" $(FLOW_LOGS)/check_placed.log
 
-check-early: place
+check-early:
 	signoff run signoff/xcc_engine.toml --early $(PLACED_ODB)
 
-check-floorplan: place
-	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(PLACED_ODB)
+
+# ============================================================================
+# MODEL, BENCH AND SIGN-OFF GROUPS (CI)
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/xcc_engine.toml
+
+# The committed cases and twiddle table must equal what their generators
+# write now, so a stale vector fails here rather than in the bench.
+.PHONY: model-check
+model-check:
+	python3 model/selfcheck.py
+	python3 tests/cases/gen_cases.py
+	python3 tests/cases/unit/gen_fft.py --check
+	python3 scripts/gen_twiddle.py --check
+	git diff --exit-code -- tests/cases
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+.PHONY: ci
+ci: model-check signoff-function flow-check

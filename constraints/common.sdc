@@ -77,20 +77,47 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_edge -max 4500 $scan_outputs
     set_output_delay {*}$core_edge -min 0 $scan_outputs
 } else {
-    if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-        # The flow leaves scan_en free, so its paths to the SE pins need a
-        # start. They are static in both modes of sign-off, so the ideal edge
-        # serves.
-        set_input_delay {*}$core_edge 0 [get_ports scan_en]
+    # In func mode scan_out still shows the last flop of each chain, from
+    # clk or, for the chain that the pclk flops close, from pclk. It has no
+    # budget in this mode, so its wire is only bounded by one core period.
+    set_max_delay 889 -ignore_clock_latency -to $scan_outputs
+
+    # scan_in reaches only SI pins, which func mode ignores but still times.
+    # It has no budget in this mode, so its wire is bounded like scan_out.
+    set_max_delay 889 -ignore_clock_latency -from $scan_inputs
+
+    # The latch exists once the chains are stitched.
+    set lockup [get_cells -quiet scan_lockup]
+    if {[llength $lockup]} {
+        # The chain steps from clk into pclk once, through the lockup latch
+        # scan_lockup, which drives only the SI pin of the first pclk flop. SE
+        # is low in func mode, but the SI check stays timed, so the step is
+        # bounded like the other crossings.
+        set_max_delay 889 -ignore_clock_latency -from $lockup -to [get_clocks pclk]
+        # Scan step across the clocks, see above.
+        set_false_path -hold -from $lockup -to [get_clocks pclk]
     }
-    # In func mode scan_out still shows the last flop of each chain. The scan
-    # ports take the budgets of the streams on their edges, so that no
-    # endpoint is left unconstrained and the flow, which leaves scan_en free,
-    # times and hold-repairs the chain ends.
-    set_input_delay {*}$core_edge -max 310 $scan_inputs
-    set_input_delay {*}$core_edge -min 0 $scan_inputs
-    set_output_delay {*}$core_edge -max 445 $scan_outputs
-    set_output_delay {*}$core_edge -min 0 $scan_outputs
+
+    if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+        # The flow leaves scan_en free, so that the SI paths are timed and get
+        # hold repair. The scan ports then take the budgets of the streams on
+        # their edges.
+        set_input_delay {*}$core_edge -max 310 $scan_inputs
+        set_input_delay {*}$core_edge -min 0 $scan_inputs
+        set_output_delay {*}$core_edge -max 445 $scan_outputs
+        set_output_delay {*}$core_edge -min 0 $scan_outputs
+        # The scan_out behind the pclk flops has its setup bounded above and
+        # no hold check against clk, whose edges it does not share.
+        set_false_path -hold -from [get_clocks pclk] -to $scan_outputs
+
+        set_input_delay {*}$core_edge 0 [get_ports scan_en]
+        # scan_en itself changes between shift and capture and settles within
+        # a 10 ns shift cycle, so its tree to the SE pins, clock gates and
+        # macro enables gets eleven core cycles instead of one.
+        set_multicycle_path -setup 11 -from [get_ports scan_en]
+        # Hold of the multicycle above stays at the launch edge.
+        set_multicycle_path -hold -end 10 -from [get_ports scan_en]
+    }
 }
 
 # RESETS
@@ -114,14 +141,14 @@ set_false_path -hold -from [get_ports presetn] -to [get_clocks {clk pclk}]
 
 # APB HANDSHAKE
 
-set request_stage [get_pins */u_sync_req/meta*/D]
+set request_stage [get_pins *u_sync_req?meta*/D]
 # The request level crosses into clk through u_sync_req. The bound keeps its
 # wire within one core period, so the synchronizer sees a clean settling time.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to $request_stage
 # Synchronized request, see above.
 set_false_path -hold -from [get_clocks pclk] -to $request_stage
 
-set request_fields [get_cells {u_apb/req_addr* u_apb/req_write* u_apb/req_wdata*}]
+set request_fields [get_cells {u_apb?req_addr* u_apb?req_write* u_apb?req_wdata*}]
 # Address, write data and direction are held by apb_if from before the
 # request rises until the acknowledge has been seen, and the core samples them
 # two clk edges after the request. Bounding them to one core period keeps them
@@ -130,13 +157,13 @@ set_max_delay 889 -ignore_clock_latency -from $request_fields -to [get_clocks cl
 # Held request fields, see above.
 set_false_path -hold -from $request_fields -to [get_clocks clk]
 
-set acknowledge_stage [get_pins */u_sync_ack/meta*/D]
+set acknowledge_stage [get_pins *u_sync_ack?meta*/D]
 # The acknowledge level crosses into pclk through u_sync_ack.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_stage
 # Synchronized acknowledge, see above.
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_stage
 
-set acknowledge_fields [get_cells {u_regs/ack_rdata* u_regs/ack_error*}]
+set acknowledge_fields [get_cells {u_regs?ack_rdata* u_regs?ack_error*}]
 # Read data and the error bit are held by core_regs while the acknowledge is
 # high, and apb_if samples them two pclk edges after it. The same bound keeps
 # them ahead of the synchronized acknowledge.
@@ -146,7 +173,7 @@ set_false_path -hold -from $acknowledge_fields -to [get_clocks pclk]
 
 # INTERRUPT
 
-set interrupt_stage [get_pins */u_sync_irq/meta*/D]
+set interrupt_stage [get_pins *u_sync_irq?meta*/D]
 # The interrupt level crosses into pclk through u_sync_irq.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $interrupt_stage
 # Synchronized interrupt level, see above.

@@ -28,7 +28,7 @@ recorded under ``runs/``.
        mantissa and exponent, and the divider applies the exponent
        difference. Quotient clamped with a sticky bit, zero for a mask
        correlation of zero or below.
-     - model figures report; ``+test=dr1_gap``; ``corr_div`` unit vectors
+     - model figures report; ``+test=beamstop_gap``; ``corr_div`` unit vectors
        with a mask correlation of -1, 0 and 1 against numerators of plus
        and minus 2^21
    * - DR-2
@@ -39,9 +39,9 @@ recorded under ``runs/``.
        into ``clk`` and acts only on a rising request seen after its reset.
        In core reset or bank clear it answers with the error bit. The
        APB-side holds have no reset.
-     - ``+test=reset_apb`` (``rst_n`` at its minimum length at each
+     - ``+test=apb_reset`` (``rst_n`` at its minimum length at each
        ``clk`` offset 0 to 12 against a write and a read);
-       ``+test=reset_both``; unit bench ``apb_regs_tb``
+       ``+test=random_reset``; unit bench ``apb_regs_tb``
    * - DR-3
      - A second run armed during frame 4 of a 4-frame run clears the sums
        while frame 4 is still in transform, or while the readout is held.
@@ -57,8 +57,7 @@ recorded under ``runs/``.
        accumulate and output 232 to 320 um, with ``corr_div`` under the
        running-sum macro. The split is recomputed at RTL freeze from the
        synthesized areas.
-     - zone density report at global placement in the placement run
-       record
+     - zone density report at global placement, runs r01 and r02
    * - DR-5
      - One read port and a shared squarer pair give one power value every
        two cycles, so the second pass cannot be fed in natural order from
@@ -81,8 +80,9 @@ recorded under ``runs/``.
        reset because their gate's enable is itself in reset.
      - moderate
      - The reset leaf is ORed into every clock gate's enable.
-     - four-state simulation from all-X after reset; gate-level runs from
-       random starts
+     - ``+test=random_reset`` (both resets from random register states);
+       the four-state simulation from all-X and the gate-level runs from
+       random starts are not run yet
    * - DR-8
      - A beat is accepted at the edge where ``pix_rx`` enters reset, and a
        master already in its access phase when ``apb_if`` leaves reset is
@@ -91,8 +91,8 @@ recorded under ``runs/``.
      - ``s_axis_tready`` and ``pready`` close one register ahead of their
        logic. ``apb_if`` takes an access with ``psel`` high whatever
        ``penable`` is.
-     - ``+test=reset_stream`` (``rst_n`` at 8 offsets while streaming);
-       ``+test=reset_apb`` (``presetn`` released with ``psel`` high)
+     - ``+test=stream_reset`` (``rst_n`` at 8 offsets while streaming);
+       ``+test=apb_reset`` (``presetn`` released with ``psel`` high)
    * - DR-9
      - The locked size of 100,000 cells lets synthesis reach 150,000
        against an estimate of 50,000.
@@ -116,7 +116,7 @@ recorded under ``runs/``.
      - The map of non-empty bins is kept for each ring, and the quotient
        is forced to zero at every lag with no mask overlap, in the model
        and in ``corr_div``.
-     - ``+test=dr1_gap``; ``corr_div`` unit vectors with empty overlap
+     - ``+test=beamstop_gap``; ``corr_div`` unit vectors with empty overlap
    * - R2-2
      - The block exponent needs the maximum over all 64 power values, but
        separation writes words before it has seen them all. A fixed 22-bit

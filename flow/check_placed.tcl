@@ -1,10 +1,9 @@
-# Fails on an unconstrained endpoint, an illegal macro or an unconnected
-# supply of the placed design. Names in the constraints that match nothing
-# are only warnings in OpenSTA, so the Makefile searches this log for them.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(CHECK_ODB)
+
+# The constraints as the flow reads them. Sign-off's early run judges each
+# mode as it reads them.
 read_sdc $::env(FUNC_SDC_FILE)
 
 set failures {}

@@ -42,20 +42,27 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # Mapping target for ABC, the func period of clk in ps.
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
-# The stock adder map places FAx1 and HAxp5 by techmap, past the dont_use list
-# (HAxp5 is an xp cell), and its ripple adders were slow at this clock.
+# The stock adder map instantiates FAx1 and HAxp5 by techmap, past the
+# dont_use list (HAxp5 is an xp cell), and leaves ABC no choice of adder
+# structure at this clock.
 export ADDER_MAP_FILE =
 
 # Skip the quick ABC pass inside synth, so that the only mapping is the
 # delay-driven one against the period above.
 export SYNTH_ARGS = -noabc
 
-# Keep every module, so that instance paths (u_bank_0/u_buf_a/u_ram,
-# u_regs/u_sync_req/meta) survive into the layout for the constraints, the
-# scan stitch and the timing reports by unit. Synthesis of whole modules also
-# keeps equal registers of the two remap lanes and four banks apart.
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Flat synthesis. Instance paths stay in the flat names with '.' separators
+# (u_bank_0.u_buf_a.u_ram), which the scripts and constraints find by
+# pattern. Hierarchical synthesis of this RTL stops Yosys 0.69 with a
+# segmentation fault in opt_clean after techmap.
+export SYNTH_HIERARCHICAL = 0
+
+# The speed script's &nf maps the whole netlist for the best delay of its
+# worst path and then recovers area on every other path up to that delay, so
+# one slow unit drags every unit down to its slack (run r02: every unit within
+# a few ps of -177). Keeping the large units as modules gives each its own
+# mapping.
+export SYNTH_KEEP_MODULES = remap_lane fft_sdf corr_div spec_sep run_accum bin_bank core_regs xform_ctrl
 
 # FLOORPLAN
 # Outline four times as long as tall at 54% of the synthesized cell and macro
@@ -68,6 +75,7 @@ export CORE_MARGIN       = 2.16
 # accumulate and output.
 export FLOORPLAN_ZONES = 0 52 147 232 320
 
+export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export FOOTPRINT_TCL       = flow/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
@@ -79,6 +87,7 @@ export PDN_TCL             = flow/pdn.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL  = flow/detail_place.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -1,6 +1,3 @@
-# Macros flush with the north or south core edge, because rows under 14 um
-# beside a macro get no taps. Zone edges are fractions of the core width.
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,6 +38,9 @@ proc macros_of {master_name} {
     return $found
 }
 
+# Every macro is flush with the north or south core edge, because rows
+# under 14 um beside a macro get no taps.
+
 # BANK BUFFERS
 # Four columns, each with its bank logic in the channel west of the macros.
 # Buffer A against the north edge (R0), buffer B against the south edge (MX),
@@ -52,7 +52,7 @@ if {[llength $bank_buffers] != 8} {
 }
 foreach inst $bank_buffers {
     set name [$inst getName]
-    if {![regexp {u_bank_(\d+)/u_buf_([ab])/} $name -> bank side]} {
+    if {![regexp {u_bank_(\d+)[./]u_buf_([ab])[./]} $name -> bank side]} {
         error "bank buffer $name does not follow u_bank_N/u_buf_a|b/u_ram"
     }
     set master [$inst getMaster]

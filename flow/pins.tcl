@@ -1,7 +1,3 @@
-# Pins on the west and east edges only; north and south abut the sibling
-# engines. scan_in[k] and scan_out[k] sit at the centre of scan band k, so
-# each chain runs straight across the block.
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -21,7 +17,8 @@ proc bus {name width} {
 }
 
 # Spread the pins of one edge evenly, south to north, on M4 tracks. The slots
-# nearest the band centres go to the scan pins, the others keep the order of
+# nearest the centres of the eight scan bands go to the scan pins, so that
+# each chain runs straight across the block. The others keep the order of
 # the list.
 proc place_edge {x bottom height pins scan_pins} {
     set bands [llength $scan_pins]
@@ -46,7 +43,7 @@ proc place_edge {x bottom height pins scan_pins} {
 }
 
 # WEST EDGE
-# Pixel stream with clock and reset in the middle, beside the input zone.
+# North and south abut the sibling engines and carry no pins.
 set west_pins [concat \
     [lrange [bus s_axis_tdata 32] 0 15] \
     s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready \

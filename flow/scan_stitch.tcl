@@ -1,10 +1,3 @@
-# Eight chains of equal length (within one flop), stitched by location after
-# global placement. The clk flops are split by y into eight bands of equal
-# count and each band is chained west to east, from scan_in[k] to
-# scan_out[k]. The pclk flops close the chain of the band nearest to them,
-# behind a lockup latch on the clock of the last clk flop. SDFH has only QN,
-# so every stage inverts.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -36,6 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN LENGTHS
+# Equal within one flop, pclk flops included.
 set flop_count [expr {[llength $clk_entries] + [llength $pclk_entries]}]
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -55,20 +49,24 @@ if {[llength $pclk_entries] > 0} {
 
 # ORDER
 # A chain must not end on the first stage of a synchronizer, because in func
-# mode that stage would then drive scan_out or the lockup latch.
+# mode that stage would then drive scan_out or the lockup latch. Nor do the
+# pclk flops start with one, which would take the clk side of the latch.
 proc first_stage {inst} {
-    return [string match */u_sync_*/meta* [$inst getName]]
+    return [string match *u_sync_*?meta* [$inst getName]]
 }
 
+# The last flop that is no first stage moves to the end.
 proc move_off_end {insts} {
-    set last [expr {[llength $insts] - 1}]
-    while {$last > 0 && [first_stage [lindex $insts $last]]} {
-        set insts [lreplace $insts $last-1 $last [lindex $insts $last] [lindex $insts $last-1]]
-        incr last -1
+    for {set i [expr {[llength $insts] - 1}]} {$i >= 0} {incr i -1} {
+        if {![first_stage [lindex $insts $i]]} {
+            return [concat [lreplace $insts $i $i] [list [lindex $insts $i]]]
+        }
     }
     return $insts
 }
 
+# The clk flops are split by height into eight bands of equal count, and
+# each band is chained west to east.
 set clk_entries [lsort -integer -index 2 $clk_entries]
 set chains {}
 set start 0
@@ -81,7 +79,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     incr start $band_size
     lappend chains [move_off_end [lmap entry [lsort -integer -index 1 $band] {lindex $entry 0}]]
 }
-set pclk_order [move_off_end [lmap entry [lsort -integer -index 1 $pclk_entries] {lindex $entry 0}]]
+set pclk_order [lreverse [move_off_end [lreverse [lmap entry [lsort -integer -index 1 $pclk_entries] {lindex $entry 0}]]]]
+set pclk_order [move_off_end $pclk_order]
 
 # NETS
 proc output_net {inst pin} {
@@ -113,10 +112,9 @@ proc input_net {port} {
     return $net
 }
 
-# Drive an output port from a net. The tie cell that held it low, and any
-# port buffer, are found from the port back; the tie goes.
+# Drive an output port from a net. The tie cell that held the port low is
+# found from the port back, past any port buffer, and removed.
 proc drive_output {port net} {
-    set block [ord::get_db_block]
     set term [[ord::get_db_block] findBTerm $port]
     set old_net [$term getNet]
     if {$old_net eq "NULL"} {
@@ -166,8 +164,10 @@ proc connect_input {inst pin net} {
 }
 
 # STITCH
+# SI takes the previous QN, so every stage inverts. The lockup latch runs on
+# the clock of the last clk flop and is transparent while it is low.
 set report [open $::env(REPORTS_DIR)/3_3_scan_chains.txt w]
-puts $report "# chain position instance clock; each stage inverts (SI to QN)"
+puts $report "# chain position instance clock (every stage inverts, SI to QN)"
 for {set k 0} {$k < $chain_count} {incr k} {
     set net [input_net "scan_in\[$k\]"]
     set position 0

@@ -1,8 +1,3 @@
-# Every flop becomes a scan flop of the same size and Vt. scan_replace fails
-# on ASAP7, so this is done in odb. SDFH has only QN, like the DFFHQN that
-# synthesis maps to, so D, CLK and QN keep their nets. SE goes to scan_en;
-# SI stays open until the chains are stitched after global placement.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -10,6 +5,11 @@ if {$scan_enable eq "NULL"} {
     error "scan_en drives nothing"
 }
 
+# SCAN FLOPS
+# scan_replace fails on ASAP7, so every flop is rebuilt in odb as the SDFH of
+# its size and Vt. SDFH has only QN, like the DFFHQN that synthesis maps to,
+# so D, CLK and QN keep their nets. SI stays open until the chains are
+# stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -43,5 +43,5 @@ puts "Swapped $swapped flops to SDFH scan flops."
 # now dropped from them. The next steps get the constraints as written, read
 # again against the scan netlist.
 proc orfs_write_sdc {output_file} {
-    file copy -force $::env(FUNC_SDC_FILE) $output_file
+    exec cp $::env(FUNC_SDC_FILE) $output_file
 }

@@ -1,7 +1,3 @@
-# Cell density of each floorplan zone at global placement: standard cell area
-# whose centre lies in the zone over the row area of the zone. Taps are left
-# out. The second table gives each unit's cell area by zone.
-
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -41,6 +37,7 @@ foreach row [$block getRows] {
 }
 
 # CELL AREA
+# By the centre of each cell, taps left out.
 set cell_area [lrepeat [llength $zone_names] 0.0]
 set cell_count [lrepeat [llength $zone_names] 0]
 set unit_area [dict create]
@@ -54,7 +51,9 @@ foreach inst [$block getInsts] {
     lset cell_count $zone [expr {[lindex $cell_count $zone] + 1}]
 
     set name [$inst getName]
-    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "(top)"}]
+    if {![regexp {^([^./]+)[./]} $name -> unit]} {
+        set unit "(top)"
+    }
     if {![dict exists $unit_area $unit]} {
         dict set unit_area $unit [lrepeat [llength $zone_names] 0.0]
     }

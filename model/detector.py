@@ -24,7 +24,10 @@ def outside_config(frames=2):
         center_x=center_q12_4(-24.5),
         center_y=center_q12_4(150.25),
         thresholds=[threshold_of_radius(r) for r in radii],
-        stops=[stop_word(0, 20, 100, 127), 0, 0, 0],
+        # Every rectangle has an odd and an even edge in x, so it drops pixels of
+        # both lanes. Rectangle 1 lies over kept pixels and stays disabled.
+        stops=[stop_word(0, 20, 100, 127), stop_word(37, 44, 20, 31, 0),
+               stop_word(69, 82, 61, 66), stop_word(101, 118, 3, 9)],
         frames=frames,
         corr_scale=4,
     )

@@ -1,8 +1,8 @@
 // Vectoring CORDIC giving the angle bin of (x, y), two iterations a stage.
 module cordic_angle (
     input  wire        clk,
-    input  wire [18:0] x_start,
-    input  wire [18:0] y_start,
+    input  wire [16:0] x_start,         // never negative
+    input  wire [16:0] y_start,
     input  wire        half_turn,
     output wire [5:0]  angle
 );
@@ -16,14 +16,48 @@ module cordic_angle (
         16'd1297, 16'd2555, 16'd4836, 16'd8192
     };
 
-    wire [19*STAGES-1:0] x_chain;
-    wire [19*STAGES-1:0] y_chain;
+    // Every start the lane can give keeps X in 0 to 81,044 and Y in -34,800
+    // to 34,800 through all twelve iterations, so 17-bit X and Y give the
+    // same results as the 19-bit words of the definition.
+
+    // Sum of four words and three single bits through two carry-save levels
+    // and one carry-propagate adder. The bits fill the empty low end of each
+    // carry word and the carry input of the last adder.
+    function automatic [16:0] add4;
+        input [16:0] a;
+        input [16:0] b;
+        input [16:0] c;
+        input [16:0] d;
+        input        bit_1;
+        input        bit_2;
+        input        bit_3;
+        reg   [16:0] sum_1;
+        reg   [16:0] carry_1;
+        reg   [16:0] sum_2;
+        reg   [16:0] carry_2;
+        // verilator lint_off UNUSEDSIGNAL
+        reg   [17:0] total;
+        // verilator lint_on UNUSEDSIGNAL
+        begin
+            sum_1 = a ^ b ^ c;
+            carry_1 = {(a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]), bit_1};
+            sum_2 = sum_1 ^ carry_1 ^ d;
+            carry_2 = {(sum_1[15:0] & carry_1[15:0]) | (sum_1[15:0] & d[15:0]) | (carry_1[15:0] & d[15:0]), bit_2};
+            total = {sum_2, 1'b1} + {carry_2, bit_3};
+            add4 = total[17:1];
+        end
+    endfunction
+
+    wire [17*STAGES-1:0] x_chain;
+    wire [17*STAGES-1:0] y_chain;
     wire [16*STAGES-1:0] z_chain;
+    wire [STAGES-1:0]    late_chain;    // direction of the odd iteration before the stage
     reg  [5:0]           angle_q;
 
-    assign x_chain[18:0] = x_start;
-    assign y_chain[18:0] = y_start;
+    assign x_chain[16:0] = x_start;
+    assign y_chain[16:0] = y_start;
     assign z_chain[15:0] = {half_turn, 15'd0};
+    assign late_chain[0] = 1'b0;
 
     genvar stage;
     generate
@@ -31,43 +65,105 @@ module cordic_angle (
             localparam FIRST = 2 * stage;
             localparam SECOND = 2 * stage + 1;
 
-            wire signed [18:0] x_a = x_chain[19*stage +: 19];
-            wire signed [18:0] y_a = y_chain[19*stage +: 19];
+            wire [16:0]        x_a = x_chain[17*stage +: 17];
+            wire signed [16:0] y_a = y_chain[17*stage +: 17];
             wire [15:0]        z_a = z_chain[16*stage +: 16];
-
-            // ITERATION 2*stage
-            // The last stage uses only the sign of y_b and the top six bits of z_c.
             // verilator lint_off UNUSEDSIGNAL
-            wire               up_a = ~y_a[18];
-            wire signed [18:0] y_b = up_a ? y_a - (x_a >>> FIRST) : y_a + (x_a >>> FIRST);
-            wire [15:0]        z_b = up_a ? z_a + ARCTAN[16*FIRST +: 16] : z_a - ARCTAN[16*FIRST +: 16];
-
-            // ITERATION 2*stage+1
-            wire               up_b = ~y_b[18];
-            wire [15:0]        z_c = up_b ? z_b + ARCTAN[16*SECOND +: 16] : z_b - ARCTAN[16*SECOND +: 16];
+            wire               late_a = late_chain[stage];
             // verilator lint_on UNUSEDSIGNAL
 
+            // ITERATION 2*stage
+            // The sums x_b and y_b of this iteration are never formed. Only the
+            // sign of y_b is resolved, and the next iteration adds up their terms.
+            // w keeps an 18th bit because x_a >> FIRST can reach 2^16.
+            wire               up_a = ~y_a[16];
+            wire [16:0]        q = x_a >> FIRST;
+            // verilator lint_off UNUSEDSIGNAL
+            wire signed [17:0] w = up_a ? {1'b1, ~q} : {1'b0, q};
+            // verilator lint_on UNUSEDSIGNAL
+            wire               carry_y = up_a;
+
+            // verilator lint_off UNUSEDSIGNAL
+            wire [17:0] y_b_sum = {y_a, 1'b1} + {w[16:0], carry_y};
+            // verilator lint_on UNUSEDSIGNAL
+            wire        up_b = ~y_b_sum[17];
+
             if (stage < STAGES - 1) begin : inner
-                wire signed [18:0] x_b = up_a ? x_a + (y_a >>> FIRST) : x_a - (y_a >>> FIRST);
-                wire signed [18:0] x_c = up_b ? x_b + (y_b >>> SECOND) : x_b - (y_b >>> SECOND);
-                wire signed [18:0] y_c = up_b ? y_b - (x_b >>> SECOND) : y_b + (x_b >>> SECOND);
+                // ITERATION 2*stage+1
+                wire signed [16:0] p = y_a >>> FIRST;
+                wire signed [16:0] u = up_a ? p : ~p;
+                wire               carry_x = ~up_a;
 
-                reg [18:0] x_q;
-                reg [18:0] y_q;
-                reg [15:0] z_q;
+                // (a + b + c) >>> k is (a >>> k) + (b >>> k) plus the carry out of
+                // the low k bits of a + b + c, which keeps the floor exact.
+                // verilator lint_off UNUSEDSIGNAL
+                wire [SECOND+1:0] low_x = {1'b0, x_a[SECOND-1:0], 1'b1} + {1'b0, u[SECOND-1:0], carry_x};
+                wire [SECOND+1:0] low_y = {1'b0, y_a[SECOND-1:0], 1'b1} + {1'b0, w[SECOND-1:0], carry_y};
+                // verilator lint_on UNUSEDSIGNAL
+                wire              shift_carry_x = low_x[SECOND+1];
+                wire              shift_carry_y = low_y[SECOND+1];
 
-                always @(posedge clk) begin
-                    x_q <= x_c;
-                    y_q <= y_c;
-                    z_q <= z_c;
+                // verilator lint_off UNUSEDSIGNAL
+                wire signed [17:0] w_shifted = w >>> SECOND;
+                // verilator lint_on UNUSEDSIGNAL
+                wire [16:0] x_high = x_a >> SECOND;
+                wire [16:0] u_high = u >>> SECOND;
+                wire [16:0] y_high = y_a >>> SECOND;
+                wire [16:0] w_high = w_shifted[16:0];
+
+                // Both directions of the second iteration, picked by the sign of y_b
+                wire [16:0] x_up = add4(x_a, u, y_high, w_high, carry_x, 1'b0, shift_carry_y);
+                wire [16:0] x_down = add4(x_a, u, ~y_high, ~w_high, carry_x, 1'b1, ~shift_carry_y);
+                wire [16:0] y_up = add4(y_a, w[16:0], ~x_high, ~u_high, carry_y, 1'b1, ~shift_carry_x);
+                wire [16:0] y_down = add4(y_a, w[16:0], x_high, u_high, carry_y, 1'b0, shift_carry_x);
+
+                // ANGLE
+                // Stage k adds the arctangents of iterations 2k-1 and 2k, whose
+                // directions both come from flops.
+                wire [15:0] step;
+
+                if (stage == 0) begin : first
+                    assign step = up_a ? ARCTAN[15:0] : -ARCTAN[15:0];
+                end else begin : later
+                    localparam [15:0] BEFORE = ARCTAN[16*(FIRST-1) +: 16];
+                    localparam [15:0] NOW = ARCTAN[16*FIRST +: 16];
+
+                    assign step = late_a ? (up_a ? BEFORE + NOW : BEFORE - NOW)
+                                         : (up_a ? NOW - BEFORE : -(BEFORE + NOW));
                 end
 
-                assign x_chain[19*(stage+1) +: 19] = x_q;
-                assign y_chain[19*(stage+1) +: 19] = y_q;
-                assign z_chain[16*(stage+1) +: 16] = z_q;
-            end else begin : last
+                reg [16:0] x_q;
+                reg [16:0] y_q;
+                reg [15:0] z_q;
+                reg        late_q;
+
                 always @(posedge clk) begin
-                    angle_q <= z_c[15:10];
+                    x_q <= up_b ? x_up : x_down;
+                    y_q <= up_b ? y_up : y_down;
+                    z_q <= z_a + step;
+                    late_q <= up_b;
+                end
+
+                assign x_chain[17*(stage+1) +: 17] = x_q;
+                assign y_chain[17*(stage+1) +: 17] = y_q;
+                assign z_chain[16*(stage+1) +: 16] = z_q;
+                assign late_chain[stage+1] = late_q;
+            end else begin : last
+                // Iterations 9 and 10 are known from flops, iteration 11 only
+                // from the sign of y_b, so both sums are formed and one is kept.
+                localparam [15:0] BEFORE = ARCTAN[16*(FIRST-1) +: 16];
+                localparam [15:0] NOW = ARCTAN[16*FIRST +: 16];
+                localparam [15:0] AFTER = ARCTAN[16*SECOND +: 16];
+
+                wire [15:0] step = late_a ? (up_a ? BEFORE + NOW : BEFORE - NOW)
+                                          : (up_a ? NOW - BEFORE : -(BEFORE + NOW));
+                // verilator lint_off UNUSEDSIGNAL
+                wire [15:0] z_up = z_a + step + AFTER;
+                wire [15:0] z_down = z_a + step - AFTER;
+                // verilator lint_on UNUSEDSIGNAL
+
+                always @(posedge clk) begin
+                    angle_q <= up_b ? z_up[15:10] : z_down[15:10];
                 end
             end
         end

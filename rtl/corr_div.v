@@ -19,16 +19,28 @@ module corr_div (
 
     localparam STAGES = 12;  // two quotient bits each
 
-    // CLOCK GATE
+    // CLOCK GATES
 
     wire gated_clk;
+    wire block_clk;
     wire pipe_busy;
+    wire block_start = in_valid & (in_pos == 6'd0);
 
     clock_gate u_gate (
         .clk         (clk),
         .enable      (rst | in_valid | pipe_busy),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    // The block values load on a gated clock of their own instead of an
+    // enable mux. in_valid comes late from the FFT output routing, and this
+    // way it reaches one clock gate rather than 72 flop inputs.
+    clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (rst | block_start),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
     );
 
     // INPUT AND BLOCK CAPTURE
@@ -53,26 +65,52 @@ module corr_div (
         a_pos <= in_pos;
         a_ci  <= in_ci;
         a_cm  <= in_cm;
-        if (in_valid && in_pos == 6'd0) begin
-            block_shift <= shift_next;
-            block_map   <= mask_map;
-        end
+    end
+
+    always @(posedge block_clk) begin
+        block_shift <= shift_next;
+        block_map   <= mask_map;
     end
 
     // OVERLAP, MAGNITUDE, DIVISOR CHECK
 
+    // The map is rotated right by the lag, one level per lag bit, and the
+    // common bins are ORed in groups of four here and in full next stage.
     wire [5:0]   lag = {a_pos[0], a_pos[1], a_pos[2], a_pos[3], a_pos[4], a_pos[5]};
-    wire [63:0]  map_rotated = (block_map >> lag) | (block_map << (7'd64 - {1'b0, lag}));
-    wire         overlap = |(block_map & map_rotated);
-    wire [21:0]  ci_mag = a_ci[21] ? (~a_ci + 22'd1) : a_ci;
-    wire         cm_positive = ~a_cm[21] & (|a_cm[20:0]);
+    wire [447:0] rotate_level;
+
+    assign rotate_level[63:0] = block_map;
+
+    genvar level;
+    generate
+        for (level = 0; level < 6; level = level + 1) begin : g_rotate
+            wire [63:0] level_in = rotate_level[64*level +: 64];
+
+            assign rotate_level[64*(level+1) +: 64] = lag[level]
+                ? {level_in[(1 << level) - 1:0], level_in[63:(1 << level)]}
+                : level_in;
+        end
+    endgenerate
+
+    wire [63:0] map_common = block_map & rotate_level[447:384];
+    wire [15:0] common_group;
+
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_common
+            assign common_group[group] = |map_common[4*group +: 4];
+        end
+    endgenerate
+
+    wire [21:0] ci_mag = a_ci[21] ? (~a_ci + 22'd1) : a_ci;
 
     reg               b_valid;
     reg        [5:0]  b_pos;
     reg               b_neg;
     reg        [21:0] b_mag;
     reg        [20:0] b_cm;
-    reg               b_zero;
+    reg               b_cm_positive;
+    reg        [15:0] b_common;
     reg signed [7:0]  b_shift;
 
     always @(posedge gated_clk) begin
@@ -83,12 +121,13 @@ module corr_div (
     end
 
     always @(posedge gated_clk) begin
-        b_pos   <= a_pos;
-        b_neg   <= a_ci[21];
-        b_mag   <= ci_mag;
-        b_cm    <= a_cm[20:0];
-        b_zero  <= ~(cm_positive & overlap);
-        b_shift <= block_shift;
+        b_pos         <= a_pos;
+        b_neg         <= a_ci[21];
+        b_mag         <= ci_mag;
+        b_cm          <= a_cm[20:0];
+        b_cm_positive <= ~a_cm[21] & (|a_cm[20:0]);
+        b_common      <= common_group;
+        b_shift       <= block_shift;
     end
 
     // DIVIDEND ALIGNMENT
@@ -122,6 +161,7 @@ module corr_div (
     reg  [20:0] c_hi;
     reg  [23:0] c_lo;
     reg  [20:0] c_cm;
+    reg  [21:0] c_triple;    // 3D modulo 2^22, enough for a 22-bit difference
 
     always @(posedge gated_clk) begin
         if (rst)
@@ -131,21 +171,25 @@ module corr_div (
     end
 
     always @(posedge gated_clk) begin
-        c_pos  <= b_pos;
-        c_neg  <= b_neg;
-        c_zero <= b_zero;
-        c_big  <= big;
-        c_hi   <= aligned[66:46];
-        c_lo   <= aligned[45:22];
-        c_cm   <= b_cm;
+        c_pos    <= b_pos;
+        c_neg    <= b_neg;
+        c_zero   <= ~(b_cm_positive & (|b_common));
+        c_big    <= big;
+        c_hi     <= aligned[66:46];
+        c_lo     <= aligned[45:22];
+        c_cm     <= b_cm;
+        c_triple <= {b_cm, 1'b0} + {1'b0, b_cm};
     end
 
     // DIVIDER STAGES
 
-    // Restoring division, two steps a stage. The remainder stays below the
-    // divisor, so a trial value lies within one divisor of it and a 22-bit
-    // difference gives the sign. partial holds the dividend bits still to
-    // come in its top and the quotient bits found so far in its bottom.
+    // Restoring division, two steps a stage. The remainder R stays below
+    // the divisor D, so every trial value lies within one divisor of it and
+    // a 22-bit difference gives the sign. The second step is not chained on
+    // the first: 4R + b - D and 4R + b - 3D are formed beside 2R + b1 - D,
+    // and the first bit picks one of them. partial holds the dividend bits
+    // still to come in its top and the quotient bits found so far in its
+    // bottom.
     wire [STAGES:0]         d_valid;
     wire [6*STAGES+5:0]     d_pos;
     wire [STAGES:0]         d_neg;
@@ -154,6 +198,7 @@ module corr_div (
     wire [21*STAGES-1:0]    d_remainder;
     wire [24*STAGES+23:0]   d_partial;
     wire [21*STAGES-1:0]    d_divisor;
+    wire [22*STAGES-1:0]    d_triple;
 
     assign d_valid[0]          = c_valid;
     assign d_pos[5:0]          = c_pos;
@@ -163,6 +208,7 @@ module corr_div (
     assign d_remainder[20:0]   = c_hi;
     assign d_partial[23:0]     = c_lo;
     assign d_divisor[20:0]     = c_cm;
+    assign d_triple[21:0]      = c_triple;
 
     genvar stage;
     generate
@@ -170,18 +216,23 @@ module corr_div (
             wire [20:0] remainder_in = d_remainder[21*(stage-1) +: 21];
             wire [23:0] partial_in   = d_partial[24*(stage-1) +: 24];
             wire [20:0] divisor_in   = d_divisor[21*(stage-1) +: 21];
+            wire [21:0] triple_in    = d_triple[22*(stage-1) +: 22];
 
-            wire [21:0] trial_1     = {remainder_in, partial_in[23]};
-            wire [21:0] diff_1      = trial_1 - {1'b0, divisor_in};
-            wire        bit_1       = ~diff_1[21];
-            wire [20:0] remainder_1 = bit_1 ? diff_1[20:0] : trial_1[20:0];
-            wire [23:0] partial_1   = {partial_in[22:0], bit_1};
+            wire [21:0] trial_1 = {remainder_in, partial_in[23]};
+            wire [21:0] trial_2 = {remainder_in[19:0], partial_in[23:22]};
+            wire [21:0] diff_1  = trial_1 - {1'b0, divisor_in};
+            wire [21:0] diff_2  = trial_2 - {1'b0, divisor_in};
+            wire [21:0] diff_3  = trial_2 - triple_in;
 
-            wire [21:0] trial_2     = {remainder_1, partial_1[23]};
-            wire [21:0] diff_2      = trial_2 - {1'b0, divisor_in};
-            wire        bit_2       = ~diff_2[21];
-            wire [20:0] remainder_2 = bit_2 ? diff_2[20:0] : trial_2[20:0];
-            wire [23:0] partial_2   = {partial_1[22:0], bit_2};
+            wire        bit_1 = ~diff_1[21];
+            wire        bit_2 = bit_1 ? ~diff_3[21] : ~diff_2[21];
+
+            // diff_1[20] is zero whenever keep_1 reaches the remainder
+            wire        unused_diff = diff_1[20];
+            wire [20:0] keep_1      = diff_3[21] ? {diff_1[19:0], partial_in[22]} : diff_3[20:0];
+            wire [20:0] keep_0      = diff_2[21] ? trial_2[20:0] : diff_2[20:0];
+            wire [20:0] remainder_2 = bit_1 ? keep_1 : keep_0;
+            wire [23:0] partial_2   = {partial_in[21:0], bit_1, bit_2};
 
             wire over;
 
@@ -218,14 +269,17 @@ module corr_div (
             if (stage < STAGES) begin : g_carry
                 reg [20:0] remainder_q;
                 reg [20:0] divisor_q;
+                reg [21:0] triple_q;
 
                 always @(posedge gated_clk) begin
                     remainder_q <= remainder_2;
                     divisor_q   <= divisor_in;
+                    triple_q    <= triple_in;
                 end
 
                 assign d_remainder[21*stage +: 21] = remainder_q;
                 assign d_divisor[21*stage +: 21]   = divisor_q;
+                assign d_triple[22*stage +: 22]    = triple_q;
             end else begin : g_last
                 wire [20:0] unused_remainder = remainder_2;
             end

@@ -1,18 +1,20 @@
-// Two-stage complex multiply by a twiddle c - j*s with Q14 rounding and saturation.
+// Two-stage complex multiply by a twiddle with Q14 rounding and saturation.
 module fft_cmul (
     input  wire        clk,
     input  wire [21:0] in_re,
     input  wire [21:0] in_im,
-    input  wire [15:0] cosine,       // one cycle ahead of in_re and in_im
-    input  wire [15:0] sine,         // one cycle ahead of in_re and in_im
+    input  wire [14:0] cosine,       // W[m mod 16], one cycle ahead of in_re and in_im
+    input  wire [14:0] sine,         // W[m mod 16], one cycle ahead of in_re and in_im
+    input  wire [1:0]  quadrant,     // m / 16, one cycle ahead of in_re and in_im
     output reg  [21:0] out_re,
     output reg  [21:0] out_im
 );
 
     // Both products of an output share one radix-4 Booth tree that stops at
     // carry-save form, so the first stage holds no carry chain. Rows are kept
-    // 24 bits wide by the usual inverted-sign form, and the constant row
-    // carries their corrections together with the 2^13 of the Q14 rounding.
+    // 24 bits wide by the usual inverted-sign form. Row i of each product
+    // then owes -2^23 * 4^i, 21845 << 24 over all sixteen, and the constant
+    // row carries that together with the 2^13 of the Q14 rounding.
     localparam [38:0] BIAS = 39'd8192 - (39'd21845 << 24);
 
     // Booth digits of bits {b[2i+1], b[2i], b[2i-1]}, {negative, double, single} each
@@ -127,22 +129,31 @@ module fft_cmul (
     // product path.
     reg [23:0] cosine_digits;
     reg [23:0] sine_digits;
+    reg [3:0]  flips;
 
     always @(posedge clk) begin
-        cosine_digits <= booth_digits(cosine);
-        sine_digits <= booth_digits(sine);
+        cosine_digits <= booth_digits({1'b0, cosine});
+        sine_digits <= booth_digits({1'b0, sine});
+        case (quadrant)
+            2'd0: flips <= 4'b1000;
+            2'd1: flips <= 4'b1110;
+            2'd2: flips <= 4'b0111;
+            default: flips <= 4'b0001;
+        endcase
     end
 
     // PARTIAL PRODUCTS
-    // re = zr*c + zi*s, im = zi*c - zr*s
-    wire [18*39-1:0] re_rows = {BIAS | booth_negatives(cosine_digits, 1'b0),
-                                booth_negatives(sine_digits, 1'b0),
-                                booth_rows(in_im, sine_digits, 1'b0),
-                                booth_rows(in_re, cosine_digits, 1'b0)};
-    wire [18*39-1:0] im_rows = {BIAS | booth_negatives(cosine_digits, 1'b0),
-                                booth_negatives(sine_digits, 1'b1),
-                                booth_rows(in_re, sine_digits, 1'b1),
-                                booth_rows(in_im, cosine_digits, 1'b0)};
+    // W[m] = W[m mod 16] * (-j)^quadrant, and an odd quadrant arrives with re
+    // and im exchanged, so each product only takes its own sign (flips from
+    // bit 0: re_in*c and im_in*s of re, im_in*c and re_in*s of im).
+    wire [18*39-1:0] re_rows = {BIAS | booth_negatives(cosine_digits, flips[0]),
+                                booth_negatives(sine_digits, flips[1]),
+                                booth_rows(in_im, sine_digits, flips[1]),
+                                booth_rows(in_re, cosine_digits, flips[0])};
+    wire [18*39-1:0] im_rows = {BIAS | booth_negatives(cosine_digits, flips[2]),
+                                booth_negatives(sine_digits, flips[3]),
+                                booth_rows(in_re, sine_digits, flips[3]),
+                                booth_rows(in_im, cosine_digits, flips[2])};
 
     reg [77:0] re_partial;
     reg [77:0] im_partial;

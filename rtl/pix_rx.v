@@ -25,25 +25,54 @@ module pix_rx (
     output reg         framing_error
 );
 
+    // INPUT REGISTER
+    // The stream inputs go straight into flops, loaded every cycle, and the
+    // intake works on the copy one cycle later. Only the frame-end case of
+    // READY looks at s_axis_tvalid itself.
+    reg        offered;             // tvalid at the last edge
+    reg        ready_seen;          // tready at the last edge
+    reg [31:0] in_data;
+    reg        in_user;
+    reg        in_last;
+    reg        in_take;             // take_frames at the last edge
+
+    always @(posedge clk) begin
+        if (rst) begin
+            offered <= 1'b0;
+            ready_seen <= 1'b0;
+        end else begin
+            offered <= s_axis_tvalid;
+            ready_seen <= s_axis_tready;
+        end
+    end
+
+    always @(posedge clk) begin
+        in_data <= s_axis_tdata;
+        in_user <= s_axis_tuser;
+        in_last <= s_axis_tlast;
+        in_take <= take_frames;
+    end
+
+    wire accepted = offered & ready_seen;
+
     // FRAME STATE
     reg        in_frame;
     reg [12:0] beat_count;          // position of the next beat in the frame
     reg        frame_keep;
     reg        frame_buf;
     reg        next_buf;            // buffer of the next taken frame
-    reg        frame_block;         // tready closed for a frame buffer
 
-    wire accept = s_axis_tvalid & s_axis_tready;
-    wire start = ~in_frame & s_axis_tuser;
-    wire framed = in_frame | s_axis_tuser;
+    wire start = ~in_frame & in_user;
+    wire framed = in_frame | in_user;
     wire last_beat = in_frame & (&beat_count);
     wire line_end = in_frame & (&beat_count[5:0]);
 
     wire [12:0] position = in_frame ? beat_count : 13'd0;
-    wire        beat_keep = in_frame ? frame_keep : take_frames;
+    wire        beat_keep = in_frame ? frame_keep : in_take;
     wire        beat_buf = in_frame ? frame_buf : next_buf;
 
-    wire in_frame_next = in_frame ? ~(accept & last_beat) : (accept & s_axis_tuser);
+    wire        in_frame_next = in_frame ? ~(accepted & last_beat) : (accepted & in_user);
+    wire [12:0] count_next = ~accepted ? beat_count : in_frame ? beat_count + 13'd1 : 13'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -52,47 +81,57 @@ module pix_rx (
             frame_keep <= 1'b0;
             frame_buf <= 1'b0;
             next_buf <= 1'b0;
-        end else if (accept) begin
-            if (in_frame) begin
-                beat_count <= beat_count + 13'd1;
-                in_frame <= ~last_beat;
-            end else if (s_axis_tuser) begin
-                beat_count <= 13'd1;
-                in_frame <= 1'b1;
-                frame_keep <= take_frames;
+        end else begin
+            in_frame <= in_frame_next;
+            if (accepted & framed)
+                beat_count <= count_next;
+            if (accepted & start) begin
+                frame_keep <= in_take;
                 frame_buf <= next_buf;
-                next_buf <= next_buf ^ take_frames;
+                next_buf <= next_buf ^ in_take;
             end
         end
     end
 
     // EVENTS
-    wire misplaced = in_frame ? s_axis_tuser : ~s_axis_tuser;
-    wire bad_last = framed & (s_axis_tlast != line_end);
+    // A stall cycle is a start beat offered while tready was closed for a busy
+    // buffer. That decision was taken two edges before the beat reaches the
+    // input register, so pending is delayed twice to meet it.
+    reg pending_q;
+    reg pending_qq;
+
+    wire misplaced = in_frame ? in_user : ~in_user;
+    wire bad_last = framed & (in_last != line_end);
 
     always @(posedge clk) begin
         if (rst) begin
             frame_taken <= 1'b0;
             framing_error <= 1'b0;
             stall_cycle <= 1'b0;
+            pending_q <= 1'b0;
+            pending_qq <= 1'b0;
         end else begin
-            frame_taken <= accept & start & take_frames;
-            framing_error <= accept & (misplaced | bad_last);
-            stall_cycle <= frame_block & ~in_frame & s_axis_tvalid & s_axis_tuser;
+            frame_taken <= accepted & start & in_take;
+            framing_error <= accepted & (misplaced | bad_last);
+            stall_cycle <= pending_qq & ~in_frame & offered & in_user;
+            pending_q <= take_frames & ~frame_ready;
+            pending_qq <= pending_q;
         end
     end
 
     // INCOMING ENTRY
-    wire        entry_valid = accept & framed;
-    wire [47:0] entry = {position, beat_keep, beat_buf, beat_keep & last_beat, s_axis_tdata};
+    wire        entry_valid = accepted & framed;
+    wire [47:0] entry = {position, beat_keep, beat_buf, beat_keep & last_beat, in_data};
 
     // SKID BUFFER
-    // tready is registered, so the beat accepted in the first cycle of a hold
-    // lands here. tready stays low while this entry is full.
+    // Holds the beat that meets a hold, and in the cycle after it the beat
+    // behind, which tready could no longer stop. One entry is enough because
+    // hold never lasts two cycles and READY closes after a hold that met a beat.
     reg        skid_valid;
     reg [47:0] skid;
 
-    wire skid_valid_next = hold & (skid_valid | entry_valid);
+    wire skid_load = entry_valid & (hold | skid_valid);
+    wire skid_valid_next = hold ? (skid_valid | entry_valid) : (skid_valid & entry_valid);
 
     always @(posedge clk) begin
         if (rst)
@@ -102,7 +141,7 @@ module pix_rx (
     end
 
     always @(posedge clk) begin
-        if (hold & entry_valid)
+        if (skid_load)
             skid <= entry;
     end
 
@@ -132,17 +171,25 @@ module pix_rx (
     end
 
     // READY
-    wire frame_block_next = ~in_frame_next & take_frames & ~frame_ready;
-    wire ready_next = ~rst & ~init_busy & ~skid_valid_next & ~frame_block_next;
+    // A hold that meets a beat in the input register or the skid closes tready
+    // for one cycle, so the skid never needs a second entry.
+    wire skid_close = hold & (skid_valid | accepted);
+
+    // frame_ready and take_frames are seen one cycle before the beat they gate,
+    // so frame_ready must not fall while a start waits, except after frame_taken.
+    // When the beat at the port would be the last of the frame, whether the
+    // next one can start a frame depends on this edge's tvalid.
+    wire pending = take_frames & ~frame_ready;
+    wire next_is_last = accepted ? (in_frame & (beat_count == 13'd8190)) : (&beat_count);
+    wire last_at_port = in_frame_next & next_is_last & s_axis_tready;
+    wire frame_block_next = pending & (~in_frame_next | (last_at_port & s_axis_tvalid));
+    wire ready_next = ~rst & ~init_busy & ~skid_close & ~frame_block_next;
 
     always @(posedge clk) begin
-        if (rst_early) begin
+        if (rst_early)
             s_axis_tready <= 1'b0;
-            frame_block <= 1'b0;
-        end else begin
+        else
             s_axis_tready <= ready_next;
-            frame_block <= frame_block_next;
-        end
     end
 
 endmodule

@@ -27,7 +27,7 @@ module remap_lane #(
 
     localparam RING_STAGES = 4;
     localparam CORDIC_STAGES = 6;
-    localparam LATENCY = 1 + CORDIC_STAGES;
+    localparam LATENCY = 1 + CORDIC_STAGES;         // advancing edges from in_* to out_*
     localparam RING_DELAY = LATENCY - 1 - RING_STAGES;
 
     // LANE CLOCK
@@ -107,15 +107,14 @@ module remap_lane #(
     // ANGLE
     cordic_angle u_cordic (
         .clk       (lane_clk),
-        .x_start   ({3'd0, abs_x_q}),
-        .y_start   ({{2{y_turned_q[16]}}, y_turned_q}),
+        .x_start   ({1'b0, abs_x_q}),
+        .y_start   (y_turned_q),
         .half_turn (left_q),
         .angle     (out_angle)
     );
 
     // SIDE BAND
-    // Stage k of each pipe is bit group k-1; the ring's drop enters the kept bit
-    // one stage after ring_calc delivers it.
+    // The drop for ring 16 joins the kept bit one stage after ring_calc delivers it.
     reg [LATENCY-1:0]           kept_pipe;
     reg [TAG_WIDTH*LATENCY-1:0] tag_pipe;
     reg [12*LATENCY-1:0]        count_pipe;

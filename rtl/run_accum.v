@@ -45,6 +45,7 @@ module run_accum (
     reg         state_write;
     reg         job_corr;
     reg         job_fresh;
+    wire        start_job;
 
     reg         port_en;
     reg         port_we;
@@ -87,7 +88,7 @@ module run_accum (
 
     clock_gate u_gate_write (
         .clk         (clk),
-        .enable      (state_add | rst),
+        .enable      (start_job | (state_add & ~job_fresh) | rst),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
@@ -151,7 +152,7 @@ module run_accum (
     wire port_free = ~state_read & ~state_add;
     wire take_ro = ro_req & idle & port_free & ~state_write;
     wire job_ready = power_full | corr_full;
-    wire start_job = ~take_ro & port_free & job_ready;
+    assign start_job = ~take_ro & port_free & job_ready;
     wire pick_corr = ~power_full;
     wire pick_fresh = pick_corr ? corr_pend_fresh : power_pend_fresh;
     wire [7:0] pick_addr = pick_corr ? corr_pend_addr : power_pend_addr;
@@ -246,15 +247,20 @@ module run_accum (
 
     // LANE ADDERS
     // Correlation lanes are signed, power lanes unsigned, both saturating.
+    // The chosen pending word is loaded into write_data when the job starts
+    // and the sum replaces it, so job_corr, which fans out to every lane,
+    // stays off the adders. A fresh job skips the sum and writes the word
+    // as loaded.
     wire [7:0] lane_overflow;
     wire [255:0] lane_sum;
+    wire [255:0] job_value;
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : adder
-            wire [31:0] old_value = ram_rd_data[32 * i +: 32] & {32{~job_fresh}};
             wire [31:0] corr_value = {{8{corr_pend[24 * i + 23]}}, corr_pend[24 * i +: 24]};
-            wire [31:0] new_value = job_corr ? corr_value : power_pend[32 * i +: 32];
+            wire [31:0] old_value = ram_rd_data[32 * i +: 32];
+            wire [31:0] new_value = write_data[32 * i +: 32];
             wire        old_top = job_corr & old_value[31];
             wire        new_top = job_corr & new_value[31];
             wire [32:0] raw = {old_top, old_value} + {new_top, new_value};
@@ -264,11 +270,15 @@ module run_accum (
             assign lane_overflow[i] = job_corr ? signed_overflow : raw[32];
             assign lane_sum[32 * i +: 32] = ~lane_overflow[i] ? raw[31:0]
                                           : (job_corr ? signed_limit : 32'hffff_ffff);
+            assign job_value[32 * i +: 32] = pick_corr ? corr_value : power_pend[32 * i +: 32];
         end
     endgenerate
 
     always @(posedge write_clk) begin
-        write_data <= lane_sum;
+        if (state_add)
+            write_data <= lane_sum;
+        else
+            write_data <= job_value;
     end
 
     always @(posedge control_clk) begin
@@ -276,8 +286,8 @@ module run_accum (
             corr_sat <= 1'b0;
             power_sat <= 1'b0;
         end else begin
-            corr_sat <= state_add & job_corr & (|lane_overflow);
-            power_sat <= state_add & ~job_corr & (|lane_overflow);
+            corr_sat <= state_add & ~job_fresh & job_corr & (|lane_overflow);
+            power_sat <= state_add & ~job_fresh & ~job_corr & (|lane_overflow);
         end
     end
 

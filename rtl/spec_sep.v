@@ -22,7 +22,7 @@ module spec_sep (
 
     // Every step below is placed at a fixed count after start. Count n is
     // seen in the n-th cycle after the start pulse.
-    localparam [7:0] SEP_READ_LAST   = 8'd63;
+    localparam [7:0] SEP_READ_LAST   = 8'd62;  // separation reads from the launch to here
     localparam [7:0] SUM_FIRST       = 8'd2;
     localparam [7:0] SUM_LAST        = 8'd66;
     localparam [7:0] ENCODE_I_FIRST  = 8'd8;   // k = 0, intensity value leaves the encoder
@@ -88,13 +88,16 @@ module spec_sep (
 
     // READ ORDER
 
-    // Separation reads 0, 1, 63, 2, 62, ... 31, 33, 32 at counts 0 to 63,
-    // then the feed reads 0 to 63 once both block exponents are final.
-    wire       sep_read  = active && (step <= SEP_READ_LAST);
-    wire       feed_read = active && (step >= FEED_READ_FIRST) && (step <= FEED_READ_LAST);
-    wire [5:0] half_step = step[6:1];
-    wire [5:0] sep_addr  = step[0] ? (half_step + 6'd1) : (6'd0 - half_step);
-    wire [5:0] feed_step = step[5:0] - FEED_READ_FIRST[5:0];
+    // Separation reads 0, 1, 63, 2, 62, ... 31, 33, 32, the first at the
+    // launch and the others at counts 0 to 62, so that each word reaches
+    // the read register at the count where the bare macro output used to
+    // arrive. The feed reads 0 to 63 once both block exponents are final.
+    wire       sep_read   = launch || (active && (step <= SEP_READ_LAST));
+    wire       feed_read  = active && (step >= FEED_READ_FIRST) && (step <= FEED_READ_LAST);
+    wire [6:0] read_index = active ? (step[6:0] + 7'd1) : 7'd0;
+    wire [5:0] half_index = read_index[6:1];
+    wire [5:0] sep_addr   = read_index[0] ? (half_index + 6'd1) : (6'd0 - half_index);
+    wire [5:0] feed_step  = step[5:0] - FEED_READ_FIRST[5:0];
 
     always @(posedge gated_clk) begin
         if (rst)
@@ -109,16 +112,23 @@ module spec_sep (
 
     // PAIR SUMS
 
-    // Word k arrives at odd counts 3 to 63 and is held, word 64 - k at the
-    // next even count. Words 0 and 32 pair with themselves, and 32 is
-    // taken one cycle late from the held read data.
-    wire signed [21:0] data_re = rd_data[21:0];
-    wire signed [21:0] data_im = rd_data[43:22];
+    // Word k is in the read register at odd counts 3 to 63 and is held,
+    // word 64 - k at the next even count. Words 0 and 32 pair with
+    // themselves, and 32 is taken one cycle late, still in the register.
+    // The sums start from a register, not from the macro, because the read
+    // data arrives too late for a 23-bit add.
+    reg  signed [21:0] data_re;
+    reg  signed [21:0] data_im;
+
+    always @(posedge gated_clk) begin
+        data_re <= rd_data[21:0];
+        data_im <= rd_data[43:22];
+    end
 
     reg  signed [21:0] hold_re;
     reg  signed [21:0] hold_im;
 
-    wire hold_load = active && step[0] && (step >= 8'd3) && (step <= SEP_READ_LAST);
+    wire hold_load = active && step[0] && (step >= 8'd3) && (step <= 8'd63);
     wire sum_load  = active && !step[0] && (step >= SUM_FIRST) && (step <= SUM_LAST);
     wire self_pair = (step == SUM_FIRST) || (step == SUM_LAST);
     wire dc_term   = (step == SUM_FIRST);
@@ -140,30 +150,34 @@ module spec_sep (
 
     // One squarer pair takes (sr, di) in the cycle after the sums are
     // loaded and (si, dr) in the next. The mask pair waits one cycle in
-    // spare_a/spare_b.
-    reg signed [22:0] operand_a;
-    reg signed [22:0] operand_b;
+    // spare_a/spare_b. With y = x ^ sign, x^2 = y^2 + (x < 0 ? 2y + 1 : 0),
+    // so each operand is folded to y here and squared unsigned.
     reg signed [22:0] spare_a;
     reg signed [22:0] spare_b;
 
+    wire signed [22:0] next_a = sum_load ? (dc_term ? 23'sd0 : sum_re) : spare_a;
+    wire signed [22:0] next_b = sum_load ? (dc_term ? 23'sd0 : diff_im) : spare_b;
+
+    reg         negative_a;
+    reg         negative_b;
+    reg  [21:0] folded_a;
+    reg  [21:0] folded_b;
+
     always @(posedge gated_clk) begin
-        spare_a <= sum_im;
-        spare_b <= diff_re;
-        if (sum_load) begin
-            operand_a <= dc_term ? 23'sd0 : sum_re;
-            operand_b <= dc_term ? 23'sd0 : diff_im;
-        end else begin
-            operand_a <= spare_a;
-            operand_b <= spare_b;
-        end
+        spare_a    <= sum_im;
+        spare_b    <= diff_re;
+        negative_a <= next_a[22];
+        negative_b <= next_b[22];
+        folded_a   <= next_a[21:0] ^ {22{next_a[22]}};
+        folded_b   <= next_b[21:0] ^ {22{next_b[22]}};
     end
 
     // SQUARERS
 
-    // With y = x ^ sign, x^2 = y^2 + (x < 0 ? 2y + 1 : 0), so y can be
-    // squared unsigned. y = yh * 2^11 + yl, and the two 11-bit squares
-    // are built from their unique partial products.
-    function [21:0] square11;
+    // y = yh * 2^11 + yl. The two 11-bit squares are built from their
+    // unique partial products, and yh * yl is split at bit 6 of yl so that
+    // no product is deeper than six rows.
+    function automatic [21:0] square11;
         input [10:0] value;
         integer row;
         reg [21:0] total;
@@ -177,34 +191,37 @@ module spec_sep (
         end
     endfunction
 
-    wire [45:0] operand_pair = {operand_b, operand_a};
+    wire [1:0]  negative_pair = {negative_b, negative_a};
+    wire [43:0] folded_pair   = {folded_b, folded_a};
     wire [89:0] square_pair;
 
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_square
-            wire        negative = operand_pair[23*lane+22];
-            wire [21:0] folded   = operand_pair[23*lane +: 22] ^ {22{negative}};
+            wire [21:0] folded = folded_pair[22*lane +: 22];
 
             reg         pp_negative;
             reg  [21:0] pp_folded;
             reg  [21:0] pp_upper;
-            reg  [21:0] pp_middle;
+            reg  [16:0] pp_middle_low;
+            reg  [15:0] pp_middle_high;
             reg  [21:0] pp_lower;
 
             always @(posedge gated_clk) begin
-                pp_negative <= negative;
-                pp_folded   <= folded;
-                pp_upper    <= square11(folded[21:11]);
-                pp_middle   <= folded[21:11] * folded[10:0];
-                pp_lower    <= square11(folded[10:0]);
+                pp_negative    <= negative_pair[lane];
+                pp_folded      <= folded;
+                pp_upper       <= square11(folded[21:11]);
+                pp_middle_low  <= {6'd0, folded[21:11]} * {11'd0, folded[5:0]};
+                pp_middle_high <= {5'd0, folded[21:11]} * {11'd0, folded[10:6]};
+                pp_lower       <= square11(folded[10:0]);
             end
 
             reg [44:0] square;
 
             always @(posedge gated_clk) begin
                 square <= {1'b0, pp_upper, 22'd0}
-                        + {11'd0, pp_middle, 12'd0}
+                        + {16'd0, pp_middle_low, 12'd0}
+                        + {11'd0, pp_middle_high, 18'd0}
                         + {23'd0, pp_lower}
                         + (pp_negative ? {22'd0, pp_folded, 1'b1} : 45'd0);
             end

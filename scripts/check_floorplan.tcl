@@ -1,6 +1,3 @@
-# Holds the placed design and the flow's settings to the floorplan and scan
-# targets. Run through the flow's 'run' target, which supplies the settings.
-
 set failures {}
 proc check {condition message} {
     upvar 1 failures failures
@@ -42,7 +39,9 @@ check {abs($ratio - 4.0) < 0.04} [format "core %.2f x %.2f um, ratio %.3f" $core
 
 # Yosys reports the synthesized area, macros included.
 set stat [open $::env(REPORTS_DIR)/synth_stat.txt]
-regexp {Chip area for top module '[^']*': ([0-9.]+)} [read $stat] -> synthesized_area
+if {![regexp {Chip area for (?:top )?module '[^']*': ([0-9.]+)} [read $stat] -> synthesized_area]} {
+    error "no synthesized area in $::env(REPORTS_DIR)/synth_stat.txt"
+}
 close $stat
 set core_area [expr {$core_width * $core_height}]
 set starting [expr {100.0 * $synthesized_area / $core_area}]
@@ -91,11 +90,11 @@ foreach macro $macros {
         lappend south $macro
     }
     switch -glob -- $master/$name {
-        fakeregfile_128x64/*u_buf_a/* {
+        fakeregfile_128x64/*u_buf_a?* {
             check {$orient eq "R0" && $flush_north && $centre > $banks_start && $centre < $transform_start} \
                 "$name R0 against the north edge in the bank zone ($orient)"
         }
-        fakeregfile_128x64/*u_buf_b/* {
+        fakeregfile_128x64/*u_buf_b?* {
             check {$orient eq "MX" && $flush_south && $centre > $banks_start && $centre < $transform_start} \
                 "$name MX against the south edge in the bank zone ($orient)"
         }
@@ -227,6 +226,7 @@ for {set k 0} {$k < 8} {incr k} {
     set lockups 0
     set previous ""
     set before_lockup ""
+    set after_lockup 0
     set end ""
     while {$net ne "NULL" && $length < 100000} {
         set next ""
@@ -245,8 +245,13 @@ for {set k 0} {$k < 8} {incr k} {
         if {[string match DLL* [[$inst getMaster] getName]]} {
             incr lockups
             set before_lockup $previous
+            set after_lockup 1
             set net [[$inst findITerm Q] getNet]
             continue
+        }
+        if {$after_lockup} {
+            check {![string match *u_sync_*?meta* [$inst getName]]} "chain $k: [$inst getName] behind the lockup latch is no synchronizer first stage"
+            set after_lockup 0
         }
         incr length
         set box [$inst getBBox]
@@ -263,7 +268,7 @@ for {set k 0} {$k < 8} {incr k} {
     check {$end eq "port"} "chain $k runs from scan_in\[$k\] to scan_out\[$k\] ($length flops, $lockups lockup latches)"
     foreach stage [list $previous $before_lockup] {
         if {$stage ne ""} {
-            check {![string match */u_sync_*/meta* [$stage getName]]} "chain $k does not end on [$stage getName]"
+            check {![string match *u_sync_*?meta* [$stage getName]]} "chain $k: [$stage getName] at a chain end is no synchronizer first stage"
         }
     }
 }

@@ -16,6 +16,15 @@ module bin_merge_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // WATCHDOG
+    integer edges = 0;
+
+    always @(posedge clk) begin
+        edges = edges + 1;
+        if (edges > 100000)
+            $fatal(1, "FAIL bin_merge: no end after 100000 cycles");
+    end
+
     // PAIR SOURCE
     // Stands in for the lane outputs, which move only at an edge with advance high
     integer    pair_index = 0;

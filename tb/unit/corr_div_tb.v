@@ -19,6 +19,7 @@ module corr_div_tb;
     reg  [21:0] in_cm = 22'd0;
     reg  [5:0]  exp_i = 6'd0;
     reg  [5:0]  exp_m = 6'd0;
+    reg  [4:0]  scale = 5'd0;
     reg  [63:0] mask_map = 64'd0;
     wire        q_valid;
     wire [5:0]  q_pos;
@@ -35,7 +36,7 @@ module corr_div_tb;
         .in_cm    (in_cm),
         .exp_i    (exp_i),
         .exp_m    (exp_m),
-        .scale    (5'd0),
+        .scale    (scale),
         .mask_map (mask_map),
         .q_valid  (q_valid),
         .q_pos    (q_pos),
@@ -46,7 +47,7 @@ module corr_div_tb;
     // VECTORS
 
     reg [15:0] counts    [0:1];
-    reg [75:0] block_mem [0:MAX_BLOCKS-1];
+    reg [80:0] block_mem [0:MAX_BLOCKS-1];
     reg [47:0] in_mem    [0:MAX_SAMPLES-1];
     reg [24:0] out_mem   [0:MAX_SAMPLES-1];
 
@@ -97,6 +98,7 @@ module corr_div_tb;
                 in_pos   <= $random;
                 exp_i    <= $random;
                 exp_m    <= $random;
+                scale    <= $random;
                 mask_map <= {$random, $random};
                 tick;
             end
@@ -108,10 +110,12 @@ module corr_div_tb;
             if (sample % 64 == 0) begin
                 exp_i    <= block_mem[sample / 64][5:0];
                 exp_m    <= block_mem[sample / 64][11:6];
-                mask_map <= block_mem[sample / 64][75:12];
+                scale    <= block_mem[sample / 64][16:12];
+                mask_map <= block_mem[sample / 64][80:17];
             end else begin
                 exp_i    <= $random;
                 exp_m    <= $random;
+                scale    <= $random;
                 mask_map <= {$random, $random};
             end
             tick;
@@ -128,6 +132,7 @@ module corr_div_tb;
     integer received = 0;
     integer errors = 0;
     integer clamps = 0;
+    integer high_clamps = 0;
 
     always @(posedge clk) begin
         if (!rst && q_valid) begin
@@ -145,6 +150,7 @@ module corr_div_tb;
                                  out_mem[received][24], received % 64, LATENCY);
                 end
                 clamps = clamps + clamp;
+                high_clamps = high_clamps + (clamp & ~q[23]);
             end
             received = received + 1;
         end else if (!rst && clamp) begin
@@ -159,8 +165,8 @@ module corr_div_tb;
                 errors = errors + 1;
                 $display("ERROR %0d results for %0d samples", received, samples);
             end
-            $display("corr_div_tb: %0d blocks, %0d samples, %0d clamps, %0d errors",
-                     blocks, samples, clamps, errors);
+            $display("corr_div_tb: %0d blocks, %0d samples, %0d clamps (%0d positive), %0d errors",
+                     blocks, samples, clamps, high_clamps, errors);
             if (errors == 0)
                 $display("PASS corr_div_tb");
             else

@@ -22,6 +22,15 @@ module input_path_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // WATCHDOG
+    integer edges = 0;
+
+    always @(posedge clk) begin
+        edges = edges + 1;
+        if (edges > 200000)
+            $fatal(1, "FAIL input_path: no end after 200000 cycles");
+    end
+
     always @(posedge clk) begin
         rst <= rst_early;
     end
@@ -194,13 +203,27 @@ module input_path_tb;
     reg     previous_frame_ready = 1'b1;
     reg     previous_take = 1'b0;
     reg     previous_closed = 1'b1;
+    reg     previous_hold = 1'b0;
     reg     waiting = 1'b1;
     reg     presenting_start = 1'b0;
     integer frame_position = 0;
     integer accepted = 0;
     integer expected_stalls = 0;
+    integer closed_cycles = 0;
 
     always @(posedge clk) begin
+        // tready may close outside a frame-start hold only for the skid buffer
+        if (!s_axis_tready && !previous_closed && !rst
+            && !(waiting && previous_take && !previous_frame_ready))
+            closed_cycles = closed_cycles + 1;
+
+        // A closed buffer must not stop the last beat of the frame before
+        if (!waiting && frame_position == FRAME_BEATS - 1 && s_axis_tvalid && !s_axis_tready
+            && !previous_hold && !previous_closed) begin
+            errors = errors + 1;
+            $display("ERROR tready closed for the last beat of a frame at %0t", $time);
+        end
+
         if (s_axis_tready && previous_closed) begin
             errors = errors + 1;
             $display("ERROR tready open in the cycle after reset or bank clear at %0t", $time);
@@ -231,6 +254,7 @@ module input_path_tb;
         previous_frame_ready = frame_ready;
         previous_take = take_frames;
         previous_closed = rst_early | init_busy;
+        previous_hold = hold;
     end
 
     // OUTPUT CHECK
@@ -276,6 +300,8 @@ module input_path_tb;
     // STIMULUS
     integer index;
     integer word_index;
+    integer ahead;
+    reg     closing;
 
     task load_bank;
         input integer number;
@@ -303,14 +329,22 @@ module input_path_tb;
         end
     endtask
 
-    // Present one beat and hold it until it is accepted, as AXI4-Stream requires
+    // Present one beat and hold it until it is accepted, as AXI4-Stream requires.
+    // With close_early the frame buffer is already busy and the beat follows an
+    // idle cycle.
     task send;
         input [63:0] beat;
+        input        close_early;
         integer      hold_cycles;
         integer      waited;
         begin
             hold_cycles = beat[35] ? beat[47:36] : 0;
             take_frames = beat[34];
+            if (close_early) begin
+                frame_ready = 1'b0;
+                s_axis_tvalid = 1'b0;
+                next_cycle;
+            end
             if (hold_cycles != 0) begin
                 frame_ready = 1'b0;
                 s_axis_tvalid = 1'b0;
@@ -327,12 +361,13 @@ module input_path_tb;
             while (!s_axis_tready) begin
                 #(DRIVE);
                 waited = waited + 1;
-                if (waited >= hold_cycles)
+                if (hold_cycles != 0 && waited >= hold_cycles)
                     frame_ready = 1'b1;
                 @(posedge clk);
             end
             #(DRIVE);
-            frame_ready = 1'b1;
+            if (!close_early)
+                frame_ready = 1'b1;
             presenting_start = 1'b0;
             s_axis_tvalid = 1'b0;
             s_axis_tdata = $random;
@@ -373,9 +408,17 @@ module input_path_tb;
         s_axis_tvalid = 1'b0;
         next_cycle;
 
+        // The last three beats before a held frame start already see the
+        // buffer busy
         index = 0;
         while (beats[index] !== 64'h8000_0000_0000_0000) begin
-            send(beats[index]);
+            closing = 1'b0;
+            for (ahead = 1; ahead <= 3; ahead = ahead + 1) begin
+                if (beats[index + ahead] !== 64'h8000_0000_0000_0000 && beats[index + ahead][35]
+                    && beats[index + ahead][47:36] != 0)
+                    closing = 1'b1;
+            end
+            send(beats[index], closing);
             index = index + 1;
         end
         repeat (40) next_cycle;
@@ -397,10 +440,15 @@ module input_path_tb;
             errors = errors + 1;
             $display("ERROR %0d stall cycles counted, expected %0d", stalls, expected_stalls);
         end
+        // A conflict may cost the intake one cycle and no more
+        if (closed_cycles > conflicts) begin
+            errors = errors + 1;
+            $display("ERROR tready closed %0d cycles for %0d conflicts", closed_cycles, conflicts);
+        end
         if (errors != 0 || summary[0] == 0)
             $fatal(1, "FAIL input_path: %0d errors", errors);
-        $display("PASS input_path: %0d beats, %0d updates, %0d conflicts, %0d stall cycles, %0d framing errors",
-                 accepted, taken[0] + taken[1] + taken[2] + taken[3], conflicts, stalls, framing_errors);
+        $display("PASS input_path: %0d beats, %0d updates, %0d conflicts, %0d closed cycles, %0d stall cycles, %0d framing errors",
+                 accepted, taken[0] + taken[1] + taken[2] + taken[3], conflicts, closed_cycles, stalls, framing_errors);
         $finish;
     end
 

@@ -54,6 +54,15 @@ module remap_lane_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // WATCHDOG
+    integer edges = 0;
+
+    always @(posedge clk) begin
+        edges = edges + 1;
+        if (edges > 200000)
+            $fatal(1, "FAIL remap_lane: no end after 200000 cycles");
+    end
+
     // EXPECTED QUEUE
     // Entry: bit 40 pixel, 39:38 tag, 37 kept, 36:33 ring, 32:27 angle, 26:15 count
     reg [63:0] expected [0:65535];

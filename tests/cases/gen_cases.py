@@ -32,7 +32,9 @@ def build_cases():
     config = detector.outside_config(2)
     frames = [detector.detector_frame(config, 200 + n) for n in range(2)]
     cases.append(Case("outside_center", config, [([], frames)],
-                      "Beam center outside the module, so every ring is a partial arc."))
+                      "Beam center outside the module, so every ring is a partial arc. "
+                      "Beam-stop rectangles 0, 2 and 3 drop pixels of both lanes, and "
+                      "rectangle 1 covers kept pixels but is disabled."))
 
     config = detector.gap_config(2)
     frames = [detector.gap_frame(config, 300 + n) for n in range(2)]

@@ -134,10 +134,10 @@ def overlap(mask_map, lag):
                for n in range(ANGLES))
 
 
-def divide(ci, cm, exp_i, exp_m, has_overlap):
+def divide(ci, cm, exp_i, exp_m, scale, has_overlap):
     if cm <= 0 or not has_overlap:
         return 0, 0
-    shift = 16 + exp_i - exp_m
+    shift = 16 + exp_i - exp_m + scale
     magnitude = abs(ci)
     if shift >= 0:
         quotient = (magnitude << shift) // cm
@@ -171,13 +171,13 @@ def div_blocks(rng):
         samples = [random_sample() if rng.randrange(2) else scaled_sample()
                    for _ in range(ANGLES)]
         blocks.append((random_map(rng.choice((10, 50, 90))),
-                       rng.choice(exps_valid), rng.choice(exps_valid), samples))
+                       rng.choice(exps_valid), rng.choice(exps_valid), 0, samples))
     # exponent extremes, s from -41 to 73 and the alignment boundaries
     for exp_i, exp_m in ((25, -32), (-32, 25), (-20, 25), (25, -20), (0, 0), (8, 0),
                          (13, -16), (14, -16), (15, -16), (24, -8), (-17, 20), (-17, 21),
                          (-17, 22), (10, 19), (-5, 11), (-6, 11)):
         samples = [scaled_sample() for _ in range(ANGLES)]
-        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, samples))
+        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, 0, samples))
     # numerators of plus and minus 2^21 against CM of -1, 0 and 1
     edge = []
     for ci in (-full, full - 1, -full + 1, 1, -1, 0):
@@ -188,19 +188,37 @@ def div_blocks(rng):
              (255, 2), (-257, 2), (1, full - 1), (-1, full - 1)]
     edge += [random_sample() for _ in range(ANGLES - len(edge))]
     for exp_i, exp_m in ((0, 0), (25, -32), (-32, 25), (-20, -20)):
-        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, list(edge)))
+        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, 0, list(edge)))
     # dividends of 2^24 CM or more whose wrapped remainder leaves a
     # quotient of exactly 2^23, so only the overflow check flags them
     wrap = []
     for _ in range(ANGLES):
         high = rng.randint((1 << 20) + 1, full - 1)
         wrap.append((-high if rng.randrange(4) else high, 2 * high - full))
-    blocks.append(((1 << ANGLES) - 1, 8, 0, wrap))
+    blocks.append(((1 << ANGLES) - 1, 8, 0, 0, wrap))
     # maps with few lags that overlap
     for mask_map in (0, 1, (1 << 0) | (1 << 5), (1 << 63) | (1 << 1),
                      0x00000000ffffffff, 0x5555555555555555, (1 << 64) - 1):
         samples = [(rng.randint(1, full - 1), rng.randint(1, full - 1)) for _ in range(ANGLES)]
-        blocks.append((mask_map, rng.randint(-20, 25), rng.randint(-20, 25), samples))
+        blocks.append((mask_map, rng.randint(-20, 25), rng.randint(-20, 25), 0, samples))
+    # CORR_SCALE: random scales over random data, then the largest scale
+    for _ in range(3):
+        samples = [random_sample() if rng.randrange(2) else scaled_sample()
+                   for _ in range(ANGLES)]
+        blocks.append((random_map(50), rng.choice(exps_valid), rng.choice(exps_valid),
+                       rng.randint(1, 30), samples))
+    for exp_i, exp_m in ((25, -32), (-32, 25), (0, 0), (-20, 25), (-17, 22)):
+        samples = [scaled_sample() for _ in range(ANGLES)]
+        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, 31, samples))
+    # quotients of exactly 2^23 (positive clamp) and -2^23 (no clamp) at
+    # s = 23 reached only through the scale, with their neighbours
+    limit = []
+    for cm in (1, 2, 3, 255, 4097, full - 1, rng.randint(2, full - 1), rng.randint(2, full - 1)):
+        limit += [(cm, cm), (cm - 1, cm), (-cm, cm), (-cm - 1, cm)]
+    limit += [(full - 1, full - 1), (full - 1, 1), (1, full - 1), (-full, full - 1)]
+    limit += [random_sample() for _ in range(ANGLES - len(limit))]
+    for exp_i, exp_m, scale in ((0, 0, 7), (-8, 0, 15), (-4, 20, 31), (-20, 3, 30)):
+        blocks.append(((1 << ANGLES) - 1, exp_i, exp_m, scale, list(limit)))
     return blocks
 
 
@@ -208,21 +226,22 @@ def write_div(rng):
     blocks = div_blocks(rng)
     with open(os.path.join(OUT_DIR, "corr_div_block.hex"), "w") as handle:
         handle.write(HEADER)
-        for mask_map, exp_i, exp_m, _ in blocks:
-            handle.write("%019x\n" % ((mask_map << 12) | (to_unsigned(exp_m, 6) << 6)
-                                      | to_unsigned(exp_i, 6)))
+        for mask_map, exp_i, exp_m, scale, _ in blocks:
+            handle.write("%021x\n" % ((mask_map << 17) | (scale << 12)
+                                      | (to_unsigned(exp_m, 6) << 6) | to_unsigned(exp_i, 6)))
     clamps = 0
     with open(os.path.join(OUT_DIR, "corr_div_in.hex"), "w") as in_file, \
             open(os.path.join(OUT_DIR, "corr_div_out.hex"), "w") as out_file:
         in_file.write(HEADER)
         out_file.write(HEADER)
-        for index, (mask_map, exp_i, exp_m, samples) in enumerate(blocks):
+        for index, (mask_map, exp_i, exp_m, scale, samples) in enumerate(blocks):
             # every third block runs straight on, the rest have idle cycles
             for pos, (ci, cm) in enumerate(samples):
                 gap = 0 if index % 3 == 0 else rng.choice((0, 0, 0, 1, 2, 7))
                 in_file.write("%012x\n" % ((gap << 44) | (to_unsigned(cm, 22) << 22)
                                            | to_unsigned(ci, 22)))
-                value, clamp = divide(ci, cm, exp_i, exp_m, overlap(mask_map, bitrev6(pos)))
+                value, clamp = divide(ci, cm, exp_i, exp_m, scale,
+                                      overlap(mask_map, bitrev6(pos)))
                 clamps += clamp
                 out_file.write("%07x\n" % ((clamp << 24) | to_unsigned(value, 24)))
     return len(blocks), clamps
