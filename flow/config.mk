@@ -60,9 +60,11 @@ export SYNTH_HIERARCHICAL = 0
 # The speed script's &nf maps the whole netlist for the best delay of its
 # worst path and then recovers area on every other path up to that delay, so
 # one slow unit drags every unit down to its slack (run r02: every unit within
-# a few ps of -177). Keeping the large units as modules gives each its own
-# mapping.
-export SYNTH_KEEP_MODULES = remap_lane fft_sdf corr_div spec_sep run_accum bin_bank core_regs xform_ctrl
+# a few ps of -177). Keeping the units, and the FFT's butterflies apart from
+# its multipliers, gives each its own mapping (runs r03 and r04).
+export SYNTH_KEEP_MODULES = pix_rx remap_lane cordic_angle ring_calc bin_merge bin_bank \
+                            xform_ctrl fft_sdf fft_stage fft_cmul spec_sep corr_div \
+                            run_accum result_tx core_regs
 
 # FLOORPLAN
 # Outline four times as long as tall at 54% of the synthesized cell and macro

@@ -249,6 +249,7 @@ module spec_sep (
     end
 
     reg [45:0] norm_value;
+    (* fsm_encoding = "none" *)
     reg [5:0]  norm_length;
 
     always @(posedge gated_clk) begin

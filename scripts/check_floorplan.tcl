@@ -37,9 +37,13 @@ check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"} \
 set ratio [expr {$core_width / $core_height}]
 check {abs($ratio - 4.0) < 0.04} [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
 
-# Yosys reports the synthesized area, macros included.
+# Yosys reports the synthesized area, macros included. With kept modules the
+# whole design's area is on the line for the top module, after every
+# module's own line.
 set stat [open $::env(REPORTS_DIR)/synth_stat.txt]
-if {![regexp {Chip area for (?:top )?module '[^']*': ([0-9.]+)} [read $stat] -> synthesized_area]} {
+set stat_text [read $stat]
+if {![regexp {Chip area for top module '[^']*': ([0-9.]+)} $stat_text -> synthesized_area] &&
+    ![regexp "Chip area for module '.$::env(DESIGN_NAME)': (\[0-9.\]+)" $stat_text -> synthesized_area]} {
     error "no synthesized area in $::env(REPORTS_DIR)/synth_stat.txt"
 }
 close $stat

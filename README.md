@@ -9,30 +9,41 @@ sums over a run of frames and streamed out at the end of the run. It is
 hardened once in ASAP7 at 1.125 GHz as one flat macro with ten SRAM macros, and
 the chip places eight copies side by side.
 
-![placed layout](runs/r02_place.png)
+![placed layout](runs/r03_place.png)
 
-The picture is the detailed placement of run r02 (eight bank macros in four
-columns, the spectrum buffer on the south edge, the running-sum macro turned on
-the north edge at the east end).
+The picture is the detailed placement of run r03, one colour per unit: eight
+bank macros in four columns, the spectrum buffer on the south edge, and the
+running-sum macro turned on the north edge at the east end. The FFT (purple)
+and the remap lanes (greens) are not yet held in their zones.
 
 ## Status
 
 The RTL, the bit-exact model, the testbench and the flow through detailed
-placement with scan chains are in place. Routing, sign-off in both modes and
-the hand-off views are not done yet, so **the design is not signed off**.
+placement with scan chains are in place. The figures below come from commit
+9c2a369 (runs r02 and r03) and from the bench on the same RTL.
+
+Closed: the function at the ports against the model (ten bench runs, coverage
+and mutants through `signoff`), the throughput targets, the floorplan
+(outline, macros, pins, grid, scan chains, zone report) and the flow checks.
+
+Open: placed setup timing misses the -44 ps freeze target (r03: -123 ps, the
+FFT), the units are not held in their zones, and the cell count is 1.65 times
+the estimate. Clock tree, routing, sign-off in both modes, the own scripts of
+sign-off (scan shift, four-state, Vt mix) and the hand-off views have not been
+run, so **the design is not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | 889 ps, WNS no worse than -44 ps at placement | see runs/README.rst | run r02 |
+| Core clock at SS, placed | 889 ps, WNS no worse than -44 ps at placement | -123.0 ps, TNS -21.0 ns (miss) | run r03 |
 | Frame intake (workload) | at most 8,600 cycles | 8,251 | bench `+test=workload` |
 | Transform stall | 0 | 0 | bench `+test=workload` |
 | Workload frames | at least 4 | 4 | bench `+test=workload` |
 | Readout cycles | about 1,536 | 1,536 | bench `+test=workload` |
 | Transform of one frame | before the next frame ends | 4,596 cycles | bench `+test=workload` |
-| Cells | about 50,000 (estimate); 100,000 locked | 89,808 at first synthesis | run r01 |
+| Cells | about 50,000 (estimate); 100,000 locked | 82,727 at synthesis (89,808 in r01) | run r03 |
 | Bin update latency | at most 5 cycles | 3 edges | unit bench `bin_bank_tb` |
-| Utilization at floorplan | 54% | 54% (51% of free area after scan swap) | run r01 |
-| Outline | four to one | 353.5 x 91.6 um (run r01) | run r01 |
+| Utilization at floorplan | 54% | 54% of synthesized area; 49.9% of free area at global placement | run r03 |
+| Outline | four to one | 347.5 x 90.1 um die | run r03 |
 | Vt mix, IR drop, DRC, LVS, hold | see the specification | not measured (no routed design) | |
 
 The figures name the run that made them. Runs are listed in
