@@ -55,9 +55,20 @@ been run yet, so the overflow and DRC columns are empty.
      - 
      - 82,727
      - 347.5 x 90.1
+   * - r04
+     - 029f3b9
+     - flat, every large unit and the FFT's butterflies kept
+     - detailed placement
+     - -87.5
+     - -1.7
+     - 21
+     - 
+     - 
+     - 86,836
+     - 351.6 x 91.1
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
-Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``.
+Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``.
