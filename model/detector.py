@@ -102,7 +102,8 @@ def gap_frame(config, seed):
 
 def saturation_config(frames=2):
     thresholds = [threshold_of_radius(20.0)] + [0xFFFFFFFF] * (RINGS - 1)
-    return Config(center_q12_4(63.5), center_q12_4(63.5), thresholds, [0] * 4, frames)
+    # The largest scale drives quotients past both ends of the Q8.16 range.
+    return Config(center_q12_4(63.5), center_q12_4(63.5), thresholds, [0] * 4, frames, corr_scale=31)
 
 
 def saturation_frame(config, seed, full_angle=8, lone_angles=(30, 33)):

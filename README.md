@@ -51,9 +51,8 @@ The figures name the run that made them. Runs are listed in
 
 ## Known weaknesses
 
-- Seven mutants survive the top-level bench within the bars of `signoff`
-  (run of commit 029f3b9): a positive quotient clamp (no top-level case
-  reaches it; the `corr_div` unit bench does), bit 19 of a carry-save row in
+- Six mutants survive the top-level bench within the bars of `signoff`: bit
+  19 of a carry-save row in
   `ring_calc`, one address bit of the bank clear after reset (it only
   reorders the clear), `hs_rst` stuck low, and the resets of three valid
   flops (`spec_sep` feed start, a `corr_div` stage, `run_accum`'s power
