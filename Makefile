@@ -78,4 +78,29 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 .PHONY: ci
-ci: model-check signoff-function flow-check
+ci: model-check unit signoff-function flow-check
+
+# ============================================================================
+# UNIT BENCHES
+# ============================================================================
+
+# Each bench is built with the whole RTL and the kit's cell models, which the
+# clock gates need, and passes when its log has no failure and a pass line.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.v)))
+UNIT_WORK    := build/unit
+KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+UNIT_MODELS  := $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(UNIT_WORK)/vectors/.done: tests/cases/unit/gen_input_vectors.py
+	mkdir -p $(UNIT_WORK)/vectors
+	python3 $< $(UNIT_WORK)/vectors
+	touch $@
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_WORK)/vectors/.done
+	iverilog -g2012 -s $* -o $(UNIT_WORK)/$*.vvp tb/unit/$*.v rtl/*.v tb/models/*.v $(UNIT_MODELS)
+	vvp -n $(UNIT_WORK)/$*.vvp +vectors=$(UNIT_WORK)/vectors > $(UNIT_WORK)/$*.log 2>&1
+	! grep -E "FAIL|ERROR|[1-9][0-9]* failed" $(UNIT_WORK)/$*.log
+	grep -E "PASS|0 failed" $(UNIT_WORK)/$*.log

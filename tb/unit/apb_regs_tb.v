@@ -530,7 +530,8 @@ module apb_regs_tb;
         write_expect(IRQ_ENABLE, 32'd0, 1'b0);
 
         // UNMAPPED AND READ-ONLY
-        read_expect(12'h070, 32'd0, 1'b1);
+        read_expect(12'h070, 32'd0, 1'b0);
+        read_expect(12'h078, 32'd0, 1'b1);
         read_expect(12'h07C, 32'd0, 1'b1);
         read_expect(12'h090, 32'd0, 1'b1);
         read_expect(12'h400, 32'd0, 1'b1);

@@ -59,8 +59,6 @@ The figures name the run that made them. Runs are listed in
   gather). Each is owed a better test.
 - `CORR_SUM_SAT` and `POWER_SUM_SAT` need hundreds of frames and are reached
   only in the `run_accum` unit bench.
-- The unit benches under `tb/unit` have no make target yet and are not run in
-  CI.
 - Only `ANGLES = 64` is built (the reason is in run r01).
 
 ## Tools
@@ -76,7 +74,8 @@ with NumPy.
 make ci
 ```
 
-This runs the model's self-checks, `signoff run signoff/xcc_engine.toml --only
+This runs the model's self-checks and the generators' checks, the unit benches
+under `tb/unit` (`make unit`, Icarus), `signoff run signoff/xcc_engine.toml --only
 lock,design,bench,mutants,coverage`, the flow through detailed placement with
 scan, the flow checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), `signoff run --early` on the placed
