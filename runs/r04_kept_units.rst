@@ -66,3 +66,8 @@ group's region, and the bank logic must sit by its macros inside the input
 zone, so the regions need their own layout before a run.
 
 Placed WNS still misses the -44 ps target by 44 ps.
+
+A fresh clone of commit 029f3b9 run through ``.ci/run`` with an empty home
+folder gave the same WNS (-87.49 ps) and TNS (-1,749.71 ps), so the run
+repeats exactly at a fixed thread count. The whole ``make ci`` took about
+25 minutes there.
