@@ -72,7 +72,8 @@
       "+test=stream_reset",
       "+test=apb_reset",
       "+test=random_reset +seed=1",
-      "+test=random_reset +seed=2"
+      "+test=random_reset +seed=2",
+      "+test=sum_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,3 +125,35 @@ def saturation_frame(config, seed, full_angle=8, lone_angles=(30, 33)):
             else:
                 pixels[y, x] = 0x8000 | int(pixels[y, x])
     return to_rows(pixels)
+
+
+# FAR CENTER
+
+def far_config(frames=1):
+    # Lane 0 sees |dx| of 1,801 to 1,927 pixels, so the top bits of its
+    # squarer are set. Rings are 3 pixels wide and cover columns 0 to 50.
+    cx, cy = -1801.0, 52.75
+    radii = [1801.0 + 3.0 * (i + 1) + 0.35 for i in range(RINGS)]
+    return Config(center_q12_4(cx), center_q12_4(cy), [threshold_of_radius(r) for r in radii],
+                  [0] * 4, frames, corr_scale=6)
+
+
+def far_frame(seed):
+    rng = np.random.RandomState(seed)
+    counts = rng.randint(0, 4096, size=(LINES, COLUMNS))
+    return to_rows(mark_bad(counts, rng, 12))
+
+
+# RUNNING-SUM SATURATION
+
+def sum_saturation_config(frames):
+    # Every threshold at its maximum puts the whole module in ring 0.
+    return Config(center_q12_4(63.25), center_q12_4(64.0), [0xFFFFFFFF] * RINGS, [0] * 4, frames,
+                  corr_scale=31)
+
+
+def sum_saturation_frame(config):
+    """Odd angle bins at 4,095 counts a pixel and even ones at zero, which puts
+    the largest power a ring can give at frequency 32."""
+    geometry = Geometry(config)
+    return [[4095 if geometry.angle[y][x] % 2 else 0 for x in range(COLUMNS)] for y in range(LINES)]

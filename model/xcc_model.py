@@ -539,6 +539,7 @@ class Engine:
         self.taking = False
         self.pixels = None
         self._geometry = {}
+        self._last_frame = None
 
     # registers
 
@@ -622,18 +623,27 @@ class Engine:
             if self.taking:
                 self.finish_frame()
 
+    def frame_results(self):
+        # A run may send one frame many times over, so the bins and
+        # transforms of the last frame are kept for the next one.
+        key = (tuple(tuple(row) for row in self.pixels), self.config.key(), self.config.corr_scale)
+        if self._last_frame is None or self._last_frame[0] != key:
+            buffer, conflicts = bin_frame(self.pixels, self.geometry())
+            rings = [transform_ring(*buffer.read_ring(ring), self.config.corr_scale) for ring in range(RINGS)]
+            self._last_frame = (key, buffer.status, conflicts, rings)
+        return self._last_frame[1:]
+
     def finish_frame(self):
         first_frame = self.frames_taken == 1
-        buffer, conflicts = bin_frame(self.pixels, self.geometry())
+        bin_status, conflicts, rings = self.frame_results()
         record = FrameRecord()
         record.conflicts = conflicts
-        record.status = buffer.status
+        record.status = bin_status
         record.rings = []
-        self.status |= buffer.status
+        self.status |= bin_status
         self.conflict_cycles += conflicts
 
-        for ring in range(RINGS):
-            result = transform_ring(*buffer.read_ring(ring), self.config.corr_scale)
+        for ring, result in enumerate(rings):
             if result.clamped:
                 self.status |= QUOT_CLAMP
                 record.status |= QUOT_CLAMP

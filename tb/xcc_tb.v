@@ -169,6 +169,8 @@ module xcc_tb;
     integer expected_runs;
     integer run_start_beat [1:4];
     integer run_conflicts [1:4];
+    integer corr_sat_frame;   // first frame after which CORR_SUM_SAT is set, 0 for none
+    integer power_sat_frame;
 
     // Read one hex word a line, skipping // comment lines.
     task automatic read_hex(input string name, input integer kind, input integer limit, output integer count);
@@ -238,6 +240,10 @@ module xcc_tb;
                         found = $sscanf(line, "%s 0x%h", key, value);
                         if (found == 2)
                             expected_irq_status = value;
+                    end else if (key == "corr_sum_sat_frame") begin
+                        found = $sscanf(line, "%s %d", key, corr_sat_frame);
+                    end else if (key == "power_sum_sat_frame") begin
+                        found = $sscanf(line, "%s %d", key, power_sat_frame);
                     end
                 end
                 $fclose(fd);
@@ -250,6 +256,8 @@ module xcc_tb;
             expected_runs = 0;
             expected_sticky = 32'h0;
             expected_irq_status = 32'h1;
+            corr_sat_frame = 0;
+            power_sat_frame = 0;
             for (integer run = 1; run <= 4; run = run + 1) begin
                 run_start_beat[run] = 0;
                 run_conflicts[run] = -1;
@@ -1060,6 +1068,10 @@ module xcc_tb;
         begin
             load_case("outside_center");
             run_case(90, 85, "outside_center");
+
+            // far off the module, where the squarers use their top bits
+            load_case("far_center");
+            run_case(80, 90, "far_center");
         end
     endtask
 
@@ -1180,12 +1192,63 @@ module xcc_tb;
         end
     endtask
 
+    // RUNNING SUMS TO SATURATION
+    // One frame is sent FRAMES times. Frame n + 2 is held at the port until
+    // frame n has been transformed, so STATUS read after the first beat of
+    // frame n + 2 shows what frame n set, and a read that ends before the
+    // last beat of frame n shows nothing of it.
+    task automatic check_sum_status(input integer frame, input reg after, input string what);
+        reg [31:0] value;
+        reg [31:0] expected;
+        begin
+            if (after)
+                wait_beats((frame + 1) * FRAME_BEATS + 1, (frame + 2) * FRAME_BEATS * 2);
+            else
+                wait_beats((frame - 1) * FRAME_BEATS + FRAME_BEATS / 2, (frame + 2) * FRAME_BEATS * 2);
+            apb_read(ADDR_STATUS, value);
+            if (!after && stream_next >= frame * FRAME_BEATS)
+                fail($sformatf("%s: STATUS read ended after the last beat of frame %0d", what, frame));
+            expected = 32'h1;
+            if (corr_sat_frame < frame || (after && corr_sat_frame == frame))
+                expected = expected | 32'h800;
+            if (power_sat_frame < frame || (after && power_sat_frame == frame))
+                expected = expected | 32'h1000;
+            if ((value & 32'h1801) !== expected)
+                fail($sformatf("%s: STATUS reads 0x%08h, expected BUSY and the sum bits 0x%08h", what, value, expected));
+            $display("%s: STATUS 0x%08h with beat %0d of the stream", what, value, stream_next);
+        end
+    endtask
+
+    task automatic test_sum_saturation;
+        begin
+            load_case("sum_saturation");
+            if (corr_sat_frame < 2 || power_sat_frame < 2 || corr_sat_frame + 2 > run_frames)
+                fail($sformatf("sum_saturation: sums saturate in frames %0d and %0d of %0d", corr_sat_frame,
+                               power_sat_frame, run_frames));
+
+            program_config;
+            apb_write(ADDR_IRQ_ENABLE, 32'h1, 1'b0);
+            start_run("sum_saturation");
+            expect_results(0, RUN_BEATS, 100);
+            stream(0, run_frames * FRAME_BEATS, 100);
+            check_sum_status(corr_sat_frame, 1'b0, "before the correlation sums saturate");
+            check_sum_status(corr_sat_frame, 1'b1, "after the correlation sums saturate");
+            check_sum_status(power_sat_frame, 1'b0, "before the power sums saturate");
+            wait_stream(run_frames * FRAME_BEATS * 2, "sum_saturation");
+            wait_results(40000, "sum_saturation");
+            wait_irq(200, "sum_saturation");
+            check_run_end(1, run_frames, "sum_saturation");
+            acknowledge_run("sum_saturation");
+        end
+    endtask
+
     // CORE RESET IN THE PIXEL STREAM
     task automatic test_stream_reset;
         integer offsets [0:7];
         integer accepted_at_fall;
         integer rise_cycle;
         integer extra;
+        integer delays [0:11];
         begin
             load_case(RESTART_CASE);
             offsets[0] = 0;
@@ -1232,6 +1295,38 @@ module xcc_tb;
                 pulse_rst(RST_CYCLES);
                 wait_clear("cleanup reset");
             end
+
+            // reset while a frame is in transform, then three more in a row
+            // with STATUS read after each. In runs 2 to 9 the first reset
+            // moves by 3 cycles, so that one of them meets a power word of
+            // ring 0 waiting for the running-sum port.
+            load_case("far_center");
+            delays[0] = 23;
+            delays[1] = 211;
+            for (integer n = 2; n < 10; n = n + 1)
+                delays[n] = 223 + 3 * n;
+            delays[10] = 1187;
+            delays[11] = 3349;
+            for (integer n = 0; n < 12; n = n + 1) begin
+                program_config;
+                start_run($sformatf("transform reset %0d", n));
+                expect_results(0, RUN_BEATS, 100);
+                stream(0, FRAME_BEATS, 100);
+                wait_stream(FRAME_BEATS * 2, "transform reset");
+                repeat (delays[n]) @(posedge clk);
+                for (integer again = 0; again < 4; again = again + 1) begin
+                    pulse_rst(RST_CYCLES);
+                    wait_clear("transform reset");
+                    result_stop = result_next;
+                    if (again == 3 && n % 4 == 0)
+                        check_reset_values($sformatf("after transform reset %0d", n));
+                    else
+                        apb_check(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF,
+                                  $sformatf("reset %0d of transform reset %0d, %0d cycles after the last beat",
+                                            again, n, delays[n]));
+                end
+            end
+            load_case(RESTART_CASE);
 
             // reset in the readout abandons the run
             program_config;
@@ -1282,6 +1377,9 @@ module xcc_tb;
         reg [31:0] new_value;
         reg together;
         reg finished;
+        realtime setup_time;
+        realtime fall_time;
+        reg early;
         begin
             shadow_reset;
 
@@ -1375,11 +1473,14 @@ module xcc_tb;
                 together = offset % 7 == 3;
                 old_value = shadow[register_index(target)];
                 new_value = (32'h5A00_0000 + offset * 32'h0101_0111) & write_mask(target);
+                if (new_value == old_value)
+                    new_value = ~old_value & write_mask(target);
                 finished = 1'b0;
 
                 fork
                     begin
                         @(negedge pclk);
+                        setup_time = $realtime;
                         apb_setup(write, target, new_value, 1'b0);
                         apb_complete;
                         finished = apb_completed;
@@ -1388,6 +1489,7 @@ module xcc_tb;
                         @(negedge pclk);
                         repeat (offset + 1) @(negedge clk);
                         presetn = 1'b0;
+                        fall_time = $realtime;
                         if (together)
                             rst_n = 1'b0;
                         fork
@@ -1427,6 +1529,12 @@ module xcc_tb;
                         apb_check(other, 32'h0, 32'hFFFF_FFFF, $sformatf("after presetn with rst_n at offset %0d", offset));
                     end
                 end else begin
+                    // The request can rise no earlier than the pclk edge that
+                    // ends the setup phase, and the core side needs two clk
+                    // edges to see it. Its own reset comes three clk edges
+                    // after presetn falls, so presetn four clk periods ahead
+                    // of that pclk edge leaves the write without effect.
+                    early = setup_time + 5.0 - fall_time >= 4.0 * period_ns;
                     if (!apb_completed)
                         fail($sformatf("presetn at offset %0d: read at the release got no pready", offset));
                     else if (apb_error)
@@ -1438,15 +1546,20 @@ module xcc_tb;
                     if (write && finished && value !== new_value)
                         fail($sformatf("presetn at offset %0d: completed write lost, 0x%03h reads 0x%08h",
                                        offset, target, value));
+                    else if (write && early && value !== old_value)
+                        fail($sformatf("presetn %0.3f ns ahead of the access at offset %0d: 0x%03h reads 0x%08h, expected 0x%08h",
+                                       setup_time + 5.0 - fall_time, offset, target, value, old_value));
                     else if (write && value !== old_value && value !== new_value)
                         fail($sformatf("presetn at offset %0d: 0x%03h reads 0x%08h, neither 0x%08h nor 0x%08h",
                                        offset, target, value, old_value, new_value));
                     else if (!write && value !== old_value)
                         fail($sformatf("presetn at offset %0d: read changed 0x%03h to 0x%08h", offset, target, value));
                     if (write && value === new_value)
-                        $display("presetn at clk offset %0d: write took effect", offset);
+                        $display("presetn at clk offset %0d, %0.3f ns ahead of the access: write took effect",
+                                 offset, setup_time + 5.0 - fall_time);
                     else if (write)
-                        $display("presetn at clk offset %0d: write had no effect", offset);
+                        $display("presetn at clk offset %0d, %0.3f ns ahead of the access: write had no effect",
+                                 offset, setup_time + 5.0 - fall_time);
                     shadow[register_index(target)] = value;
                     if (offset % 8 == 0)
                         check_registers($sformatf("after presetn at offset %0d", offset), -1, 32'h0);
@@ -1584,7 +1697,9 @@ module xcc_tb;
     function integer watchdog_cycles;
         input string name;
         begin
-            if (name == "two_runs" || name == "stream_reset" || name == "apb_reset")
+            if (name == "sum_saturation")
+                watchdog_cycles = 2800000;
+            else if (name == "two_runs" || name == "stream_reset" || name == "apb_reset")
                 watchdog_cycles = 300000;
             else
                 watchdog_cycles = 150000;
@@ -1692,6 +1807,8 @@ module xcc_tb;
             test_apb_reset;
         else if (test_name == "random_reset")
             test_random_reset;
+        else if (test_name == "sum_saturation")
+            test_sum_saturation;
         else
             fail($sformatf("no test named %s", test_name));
 
