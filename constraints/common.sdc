@@ -31,7 +31,12 @@ if {$mode eq "shift"} {
 
 # DRIVERS AND LOADS
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for integration are written without driving cells
+# (flow/abstract.tcl sets TIMING_VIEW), since the chip's drivers are added
+# to the view's arcs there.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. Before
@@ -69,14 +74,32 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-if {$mode eq "shift"} {
+if {$mode eq "shift" || [info exists ::env(SCAN_ENABLE_FREE)]} {
     set_input_delay {*}$core_edge -max 4500 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
     set_input_delay {*}$core_edge -max 4500 $scan_inputs
     set_input_delay {*}$core_edge -min 0 $scan_inputs
     set_output_delay {*}$core_edge -max 4500 $scan_outputs
     set_output_delay {*}$core_edge -min 0 $scan_outputs
-} else {
+}
+
+if {$mode eq "func" && [info exists ::env(SCAN_ENABLE_FREE)]} {
+    # The flow leaves scan_en free, so that the shift paths are timed and get
+    # hold repair, while clk runs at the func period. Scan ports and scan_en
+    # keep their 10 ns shift budgets, so their paths get eleven core cycles
+    # instead of one. Hold stays at the launch edge, as in shift mode.
+    set shift_ports [concat [get_ports scan_en] $scan_inputs]
+    set_multicycle_path -setup 11 -from $shift_ports
+    # Hold of the multicycle above, see there.
+    set_multicycle_path -hold -end 10 -from $shift_ports
+    # Setup of the multicycle above, on the scan outputs.
+    set_multicycle_path -setup 11 -to $scan_outputs
+    # Hold of the multicycle above, see there.
+    set_multicycle_path -hold -end 10 -to $scan_outputs
+    # The scan_out behind the pclk flops has its setup bounded by its budget
+    # and no hold check against clk, whose edges it does not share.
+    set_false_path -hold -from [get_clocks pclk] -to $scan_outputs
+} elseif {$mode eq "func"} {
     # In func mode scan_out still shows the last flop of each chain, from
     # clk or, for the chain that the pclk flops close, from pclk. It has no
     # budget in this mode, so its wire is only bounded by one core period.
@@ -85,7 +108,9 @@ if {$mode eq "shift"} {
     # scan_in reaches only SI pins, which func mode ignores but still times.
     # It has no budget in this mode, so its wire is bounded like scan_out.
     set_max_delay 889 -ignore_clock_latency -from $scan_inputs
+}
 
+if {$mode eq "func"} {
     # The latch exists once the chains are stitched.
     set lockup [get_cells -quiet scan_lockup]
     if {[llength $lockup]} {
@@ -96,27 +121,6 @@ if {$mode eq "shift"} {
         set_max_delay 889 -ignore_clock_latency -from $lockup -to [get_clocks pclk]
         # Scan step across the clocks, see above.
         set_false_path -hold -from $lockup -to [get_clocks pclk]
-    }
-
-    if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-        # The flow leaves scan_en free, so that the SI paths are timed and get
-        # hold repair. The scan ports then take the budgets of the streams on
-        # their edges.
-        set_input_delay {*}$core_edge -max 310 $scan_inputs
-        set_input_delay {*}$core_edge -min 0 $scan_inputs
-        set_output_delay {*}$core_edge -max 445 $scan_outputs
-        set_output_delay {*}$core_edge -min 0 $scan_outputs
-        # The scan_out behind the pclk flops has its setup bounded above and
-        # no hold check against clk, whose edges it does not share.
-        set_false_path -hold -from [get_clocks pclk] -to $scan_outputs
-
-        set_input_delay {*}$core_edge 0 [get_ports scan_en]
-        # scan_en itself changes between shift and capture and settles within
-        # a 10 ns shift cycle, so its tree to the SE pins, clock gates and
-        # macro enables gets eleven core cycles instead of one.
-        set_multicycle_path -setup 11 -from [get_ports scan_en]
-        # Hold of the multicycle above stays at the launch edge.
-        set_multicycle_path -hold -end 10 -from [get_ports scan_en]
     }
 }
 

@@ -30,9 +30,6 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Parasitics of the platform plus M8 and M9, which carry the grid.
-export LAYER_PARASITICS_FILE = flow/parasitics.tcl
-
 # SYNTHESIS
 # RVT is named first, so flops, tie cells and the later clock tree are RVT.
 # SLVT is loaded but stays on the dont_use list (Makefile) until timing repair
@@ -67,6 +64,10 @@ export SYNTH_KEEP_MODULES = pix_rx remap_lane cordic_angle ring_calc bin_merge b
                             run_accum result_tx core_regs
 
 # FLOORPLAN
+# Parasitics of the platform plus M8 and M9, which carry the grid, read by
+# every stage from here on.
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
 # Outline four times as long as tall at 54% of the synthesized cell and macro
 # area. Scan, repair and the tree come on top of that.
 export CORE_UTILIZATION  = 54
@@ -88,9 +89,29 @@ export PDN_TCL             = flow/pdn.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Region guides hold the lanes, the bank logic, the transform and the
+# accumulate units in place while the placer spreads the cells, and are
+# removed before its timing-driven passes (flow/regions.tcl, run r06).
+export PRE_GLOBAL_PLACE_TCL   = flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/detail_place.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# RVT buffers, as the flops. The clock wires are estimated on M5, where the
+# tree is routed, instead of the platform's 51 ohm/um (flow/parasitics.tcl).
+# The macros' clock pins are held off the tree and hung on its leaves
+# (flow/cts.tcl, flow/post_cts.tcl). Timing repair after the tree runs in
+# flow/post_cts.tcl, once the constraints are read again with the tree in.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = flow/cts.tcl
+export POST_CTS_TCL           = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at the fast corner with 10 ps beyond the 8 ps of hold
+# uncertainty, to cover the step from estimated to extracted parasitics.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

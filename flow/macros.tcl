@@ -91,6 +91,15 @@ set turned_height [expr {[$master getWidth] / double($dbu)}]
 set x [site_x [expr {min($accumulate_start, $core_right - $turned_width)}] $core_left]
 place $sums $x [expr {$core_top - $turned_height}] R90
 
+# Turned, its M4 pin squares sit along the south edge and are reached from
+# M5, so the macro moves east onto the M5 track grid. Off the grid, the
+# router found no access point for one pin (DRT-0073, run r05).
+set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] track_origin track_count track_step
+lassign [[$sums findITerm {rd_out[0]}] getAvgXY] - pin_x
+set shift [expr {($track_origin - $pin_x) % $track_step}]
+$sums setLocation [expr {[lindex [$sums getLocation] 0] + $shift}] [lindex [$sums getLocation] 1]
+
 # Every macro is placed above, and rtl_macro_placer, which the flow runs next,
 # rejects the 256x256 by its upright height (MPL-0006), so it is skipped.
 proc rtl_macro_placer {args} {

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/xcc_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/xcc_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/xcc_engine/base/6_final.gds"
+odb = "build/flow/results/asap7/xcc_engine/eco/6_final.odb"
+gds = "build/flow/results/asap7/xcc_engine/eco/6_final.gds"
 
 # MACROS
 [[macro]]
