@@ -98,7 +98,9 @@ set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M
 lassign [$m5_tracks getGridPatternX 0] track_origin track_count track_step
 lassign [[$sums findITerm {rd_out[0]}] getAvgXY] - pin_x
 set shift [expr {($track_origin - $pin_x) % $track_step}]
+$sums setPlacementStatus PLACED
 $sums setLocation [expr {[lindex [$sums getLocation] 0] + $shift}] [lindex [$sums getLocation] 1]
+$sums setPlacementStatus FIRM
 
 # Every macro is placed above, and rtl_macro_placer, which the flow runs next,
 # rejects the 256x256 by its upright height (MPL-0006), so it is skipped.
