@@ -94,9 +94,12 @@ rule above holds for any values.
 Angle bin
 ---------
 
-The angle is ``atan2(dy, dx)`` measured by a CORDIC in vectoring mode, with
-12 iterations done two a pipeline stage. Angles are binary fractions of a
-turn in 16 bits (65,536 units a turn).
+The angle is ``atan2(dy, dx)`` measured by a CORDIC in vectoring mode with
+12 iterations. The lane's first pipeline stage forms the offsets and the
+half turn, the second does iteration 0, the next five do iterations 1 to 10,
+two a stage, and the last does iteration 11, so a pixel leaves the lane
+after eight advancing cycles. Angles are binary fractions of a turn in
+16 bits (65,536 units a turn).
 
 .. code-block:: text
 

@@ -27,7 +27,7 @@ module remap_lane #(
 
     localparam RING_STAGES = 4;
     localparam CORDIC_STAGES = 6;
-    localparam LATENCY = 1 + CORDIC_STAGES;         // advancing edges from in_* to out_*
+    localparam LATENCY = 2 + CORDIC_STAGES;         // advancing edges from in_* to out_*
     localparam RING_DELAY = LATENCY - 1 - RING_STAGES;
 
     // LANE CLOCK
@@ -58,7 +58,10 @@ module remap_lane #(
     wire               left = dx[16];
     wire [15:0]        abs_x = left ? dx_negated : dx[15:0];
     wire [15:0]        abs_y = dy[16] ? dy_negated[15:0] : dy[15:0];
-    wire signed [16:0] y_turned = left ? dy_negated : dy;
+
+    // The turned Y is dy, or -dy on the left half, and counts as not
+    // negative when it is zero.
+    wire up_first = left ? ~dy_negated[16] : ~dy[16];
 
     // DROP BEFORE THE RING
     wire covered;
@@ -75,14 +78,35 @@ module remap_lane #(
     // STAGE 1
     reg [15:0] abs_x_q;
     reg [15:0] abs_y_q;
-    reg [16:0] y_turned_q;
     reg        left_q;
+    reg        up_first_q;
 
     always @(posedge lane_clk) begin
         abs_x_q <= abs_x;
         abs_y_q <= abs_y;
-        y_turned_q <= y_turned;
         left_q <= left;
+        up_first_q <= up_first;
+    end
+
+    // STAGE 2, FIRST CORDIC ITERATION
+    // Iteration 0 on X = |dx| and the turned Y gives X = |dx| + |dy| and
+    // Y = +-(|dy| - |dx|), with the sign of the turned Y. It has a stage of
+    // its own, so that the pixel coordinates reach only a subtractor and the
+    // CORDIC start words load nothing but the CORDIC. X is at most 69,600,
+    // so it fits 17 bits unsigned.
+    wire [16:0] x_first = {1'b0, abs_x_q} + {1'b0, abs_y_q};
+    wire [16:0] y_first = up_first_q ? ({1'b0, abs_y_q} - {1'b0, abs_x_q}) : ({1'b0, abs_x_q} - {1'b0, abs_y_q});
+
+    reg [16:0] x_first_q;
+    reg [16:0] y_first_q;
+    reg        half_turn_q;
+    reg        up_start_q;
+
+    always @(posedge lane_clk) begin
+        x_first_q <= x_first;
+        y_first_q <= y_first;
+        half_turn_q <= left_q;
+        up_start_q <= up_first_q;
     end
 
     // RING
@@ -107,9 +131,10 @@ module remap_lane #(
     // ANGLE
     cordic_angle u_cordic (
         .clk       (lane_clk),
-        .x_start   ({1'b0, abs_x_q}),
-        .y_start   (y_turned_q),
-        .half_turn (left_q),
+        .x_start   (x_first_q),
+        .y_start   (y_first_q),
+        .half_turn (half_turn_q),
+        .up_start  (up_start_q),
         .angle     (out_angle)
     );
 

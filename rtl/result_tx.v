@@ -18,6 +18,10 @@ module result_tx (
     output reg          done
 );
 
+    wire       control_clk;
+    wire       out_clk;
+    wire       hold_clk;
+
     // STATE
     reg        running;
     reg        fetch_end;
@@ -52,13 +56,36 @@ module result_tx (
     // LANE SELECT
     // Lag 2i sits at position bitrev6(2i) in words 0 to 3, lag 2i + 1 at
     // 32 positions further in words 4 to 7, both in lane bitrev3(i >> 2).
-    // A power beat takes lanes 2m and 2m + 1 with m = i mod 4.
-    wire [2:0]  low_lane = land_power ? {land_index[1:0], 1'b0} : {land_index[2], land_index[3], land_index[4]};
-    wire [31:0] low_value = ro_data[32 * low_lane +: 32];
-    wire [31:0] odd_value = ro_data[64 * land_index[1:0] + 32 +: 32];
+    // A power beat takes lanes 2m and 2m + 1 with m = i mod 4. The lanes are
+    // decoded one stage ahead into one-hot selects, so that the fetch fields
+    // do not drive the wide multiplexers behind the macro output.
+    wire [2:0] wait_upper = wait_power ? {wait_index[1:0], 1'b1} : {wait_index[2], wait_index[3], wait_index[4]};
+
+    reg [7:0] upper_select;     // high word of every beat, and the held low word of a lag pair
+    reg [3:0] even_select;      // low word of a power beat
+    reg       land_last;
+
+    always @(posedge control_clk) begin
+        upper_select <= 8'd1 << wait_upper;
+        even_select <= 4'd1 << wait_index[1:0];
+        land_last <= (wait_ring == 4'd15) & wait_power & (wait_index == 5'd31);
+    end
+
+    reg [31:0] upper_value;
+    reg [31:0] even_value;
+    integer    lane;
+
+    always @(*) begin
+        upper_value = 32'd0;
+        even_value = 32'd0;
+        for (lane = 0; lane < 8; lane = lane + 1)
+            upper_value = upper_value | (ro_data[32*lane +: 32] & {32{upper_select[lane]}});
+        for (lane = 0; lane < 4; lane = lane + 1)
+            even_value = even_value | (ro_data[64*lane +: 32] & {32{even_select[lane]}});
+    end
 
     wire beat_ready = land_valid & (land_power | land_half);
-    wire beat_last = (land_ring == 4'd15) & land_power & (land_index == 5'd31);
+    wire beat_last = land_last;
     wire out_free = ~m_axis_tvalid | m_axis_tready;
     wire load_out = beat_ready & out_free;
 
@@ -68,10 +95,6 @@ module result_tx (
     wire accept_last = m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
     // CLOCK GATES
-    wire control_clk;
-    wire out_clk;
-    wire hold_clk;
-
     clock_gate u_gate_control (
         .clk         (clk),
         .enable      (running | start | done | rst),
@@ -191,11 +214,11 @@ module result_tx (
 
     // OUTPUT
     always @(posedge hold_clk) begin
-        low_hold <= low_value;
+        low_hold <= upper_value;
     end
 
     always @(posedge out_clk) begin
-        m_axis_tdata <= land_power ? {odd_value, low_value} : {low_value, low_hold};
+        m_axis_tdata <= {upper_value, land_power ? even_value : low_hold};
     end
 
     always @(posedge out_clk) begin

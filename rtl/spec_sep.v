@@ -128,10 +128,19 @@ module spec_sep (
     reg  signed [21:0] hold_re;
     reg  signed [21:0] hold_im;
 
-    wire hold_load = active && step[0] && (step >= 8'd3) && (step <= 8'd63);
-    wire sum_load  = active && !step[0] && (step >= SUM_FIRST) && (step <= SUM_LAST);
-    wire self_pair = (step == SUM_FIRST) || (step == SUM_LAST);
-    wire dc_term   = (step == SUM_FIRST);
+    // The pair controls are decoded one count ahead and registered, so that
+    // the step counter does not drive the operand selects of the sums.
+    reg hold_load;
+    reg sum_load;
+    reg self_pair;
+    reg dc_term;
+
+    always @(posedge gated_clk) begin
+        hold_load <= active && !step[0] && (step >= 8'd2) && (step <= 8'd62);
+        sum_load  <= active && step[0] && (step >= SUM_FIRST - 8'd1) && (step <= SUM_LAST - 8'd1);
+        self_pair <= active && ((step == SUM_FIRST - 8'd1) || (step == SUM_LAST - 8'd1));
+        dc_term   <= active && (step == SUM_FIRST - 8'd1);
+    end
 
     always @(posedge gated_clk) begin
         if (hold_load) begin
@@ -174,20 +183,31 @@ module spec_sep (
 
     // SQUARERS
 
-    // y = yh * 2^11 + yl. The two 11-bit squares are built from their
-    // unique partial products, and yh * yl is split at bit 6 of yl so that
-    // no product is deeper than six rows.
-    function automatic [21:0] square11;
-        input [10:0] value;
-        integer row;
-        reg [21:0] total;
+    // Row i of y^2 is y[i] * (4^i + (y >> (i+1)) * 2^(2i+2)), bits 2i to i+22.
+    // Rows k and k+11 never share a bit for k >= 1, so they go into one word,
+    // which leaves 12 words and the correction 2y + 1 of a negative operand.
+    // The first stage reduces these 13 words to a sum and a carry word, and
+    // the second adds the two.
+    function automatic [44:0] square_row;
+        input [21:0]  value;
+        input integer row;
         begin
-            total = 22'd0;
-            for (row = 0; row < 11; row = row + 1)
-                total[2*row] = value[row];
-            for (row = 0; row < 10; row = row + 1)
-                total = total + ({11'd0, value & ({11{value[row]}} << (row + 1))} << (row + 1));
-            square11 = total;
+            if (value[row])
+                square_row = (({23'd0, value >> (row + 1)} << 2) | 45'd1) << (2 * row);
+            else
+                square_row = 45'd0;
+        end
+    endfunction
+
+    // 3:2 compressor, sum word in the lower half, carry word in the upper
+    function automatic [89:0] compress;
+        input [44:0] a;
+        input [44:0] b;
+        input [44:0] c;
+        reg   [43:0] majority;
+        begin
+            majority = (a[43:0] & b[43:0]) | (a[43:0] & c[43:0]) | (b[43:0] & c[43:0]);
+            compress = {majority, 1'b0, a ^ b ^ c};
         end
     endfunction
 
@@ -196,34 +216,44 @@ module spec_sep (
     wire [89:0] square_pair;
 
     genvar lane;
+    genvar row;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_square
-            wire [21:0] folded = folded_pair[22*lane +: 22];
+            wire [21:0]  folded = folded_pair[22*lane +: 22];
+            wire [584:0] words;
 
-            reg         pp_negative;
-            reg  [21:0] pp_folded;
-            reg  [21:0] pp_upper;
-            reg  [16:0] pp_middle_low;
-            reg  [15:0] pp_middle_high;
-            reg  [21:0] pp_lower;
+            assign words[44:0] = square_row(folded, 0);
+            assign words[89:45] = square_row(folded, 11);
+            for (row = 1; row < 11; row = row + 1) begin : g_row
+                assign words[45*(row+1) +: 45] = square_row(folded, row) | square_row(folded, row + 11);
+            end
+            assign words[584:540] = negative_pair[lane] ? {22'd0, folded, 1'b1} : 45'd0;
+
+            // CARRY-SAVE TREE
+            wire [89:0] level_1a = compress(words[44:0], words[89:45], words[134:90]);
+            wire [89:0] level_1b = compress(words[179:135], words[224:180], words[269:225]);
+            wire [89:0] level_1c = compress(words[314:270], words[359:315], words[404:360]);
+            wire [89:0] level_1d = compress(words[449:405], words[494:450], words[539:495]);
+            wire [89:0] level_2a = compress(level_1a[44:0], level_1a[89:45], level_1b[44:0]);
+            wire [89:0] level_2b = compress(level_1b[89:45], level_1c[44:0], level_1c[89:45]);
+            wire [89:0] level_2c = compress(level_1d[44:0], level_1d[89:45], words[584:540]);
+            wire [89:0] level_3a = compress(level_2a[44:0], level_2a[89:45], level_2b[44:0]);
+            wire [89:0] level_3b = compress(level_2b[89:45], level_2c[44:0], level_2c[89:45]);
+            wire [89:0] level_4  = compress(level_3a[44:0], level_3a[89:45], level_3b[44:0]);
+            wire [89:0] level_5  = compress(level_4[44:0], level_4[89:45], level_3b[89:45]);
+
+            reg [44:0] partial_sum;
+            reg [44:0] partial_carry;
 
             always @(posedge gated_clk) begin
-                pp_negative    <= negative_pair[lane];
-                pp_folded      <= folded;
-                pp_upper       <= square11(folded[21:11]);
-                pp_middle_low  <= {6'd0, folded[21:11]} * {11'd0, folded[5:0]};
-                pp_middle_high <= {5'd0, folded[21:11]} * {11'd0, folded[10:6]};
-                pp_lower       <= square11(folded[10:0]);
+                partial_sum   <= level_5[44:0];
+                partial_carry <= level_5[89:45];
             end
 
             reg [44:0] square;
 
             always @(posedge gated_clk) begin
-                square <= {1'b0, pp_upper, 22'd0}
-                        + {16'd0, pp_middle_low, 12'd0}
-                        + {11'd0, pp_middle_high, 18'd0}
-                        + {23'd0, pp_lower}
-                        + (pp_negative ? {22'd0, pp_folded, 1'b1} : 45'd0);
+                square <= partial_sum + partial_carry;
             end
 
             assign square_pair[45*lane +: 45] = square;

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module remap_lane_tb;
 
-    localparam LATENCY = 7;
+    localparam LATENCY = 8;
     localparam PERIOD = 10;
 
     reg [1023:0] vector_dir;
@@ -115,6 +115,123 @@ module remap_lane_tb;
         end
     end
 
+    // EXTREME OFFSETS
+    // Offsets (dx, dy) at which X or Y of the CORDIC peaks after some
+    // iteration, found by an exhaustive search of the definition over every
+    // center. They hold the narrowed Y words of the lane at their limits. The
+    // angle is checked against the definition below, with every threshold at
+    // all ones so that the ring is 0.
+    localparam EXTREMES = 38;
+
+    integer extreme_dx [0:EXTREMES-1];
+    integer extreme_dy [0:EXTREMES-1];
+
+    initial begin
+        extreme_dx[0] = 34800;   extreme_dy[0] = 0;
+        extreme_dx[1] = 0;       extreme_dy[1] = 34800;
+        extreme_dx[2] = 34800;   extreme_dy[2] = 34800;
+        extreme_dx[3] = 34800;   extreme_dy[3] = 34799;
+        extreme_dx[4] = 34800;   extreme_dy[4] = 34798;
+        extreme_dx[5] = 34799;   extreme_dy[5] = 34798;
+        extreme_dx[6] = 34799;   extreme_dy[6] = 34800;
+        extreme_dx[7] = 22144;   extreme_dy[7] = 34798;
+        extreme_dx[8] = -22145;  extreme_dy[8] = 34800;
+        extreme_dx[9] = -22144;  extreme_dy[9] = 34799;
+        extreme_dx[10] = -28784; extreme_dy[10] = 34799;
+        extreme_dx[11] = -28785; extreme_dy[11] = 34800;
+        extreme_dx[12] = -28783; extreme_dy[12] = 34798;
+        extreme_dx[13] = -32646; extreme_dy[13] = 34799;
+        extreme_dx[14] = -32637; extreme_dy[14] = 34789;
+        extreme_dx[15] = 32648;  extreme_dy[15] = 34800;
+        extreme_dx[16] = 32649;  extreme_dy[16] = 34800;
+        extreme_dx[17] = 34746;  extreme_dy[17] = 34793;
+        extreme_dx[18] = 34747;  extreme_dy[18] = 34794;
+        extreme_dx[19] = 34746;  extreme_dy[19] = 34792;
+        extreme_dx[20] = 34749;  extreme_dy[20] = 34795;
+        extreme_dx[21] = 34692;  extreme_dy[21] = 34739;
+        extreme_dx[22] = 34691;  extreme_dy[22] = 34738;
+        extreme_dx[23] = 34692;  extreme_dy[23] = 34738;
+        extreme_dx[24] = 34697;  extreme_dy[24] = 34743;
+        extreme_dx[25] = 34252;  extreme_dy[25] = 34298;
+        extreme_dx[26] = 34251;  extreme_dy[26] = 34297;
+        extreme_dx[27] = 34253;  extreme_dy[27] = 34298;
+        extreme_dx[28] = -1;     extreme_dy[28] = 34800;
+        extreme_dx[29] = 1;      extreme_dy[29] = 34800;
+        extreme_dx[30] = -32767; extreme_dy[30] = 0;
+        extreme_dx[31] = -1;     extreme_dy[31] = 0;
+        extreme_dx[32] = 0;      extreme_dy[32] = 0;
+        extreme_dx[33] = -32767; extreme_dy[33] = -32767;
+        extreme_dx[34] = -32767; extreme_dy[34] = 34800;
+        extreme_dx[35] = 34800;  extreme_dy[35] = -32767;
+        extreme_dx[36] = 0;      extreme_dy[36] = -32767;
+        extreme_dx[37] = -5;     extreme_dy[37] = 0;
+    end
+
+    function integer arctan;
+        input integer i;
+        begin
+            case (i)
+                0: arctan = 8192;
+                1: arctan = 4836;
+                2: arctan = 2555;
+                3: arctan = 1297;
+                4: arctan = 651;
+                5: arctan = 326;
+                6: arctan = 163;
+                7: arctan = 81;
+                8: arctan = 41;
+                9: arctan = 20;
+                10: arctan = 10;
+                default: arctan = 5;
+            endcase
+        end
+    endfunction
+
+    function [5:0] reference_angle;
+        input integer dx;
+        input integer dy;
+        integer x;
+        integer y;
+        integer z;
+        integer i;
+        integer shifted_x;
+        begin
+            x = (dx < 0) ? -dx : dx;
+            y = (dx < 0) ? -dy : dy;
+            z = (dx < 0) ? 32768 : 0;
+            for (i = 0; i < 12; i = i + 1) begin
+                shifted_x = x >>> i;
+                if (y >= 0) begin
+                    x = x + (y >>> i);
+                    y = y - shifted_x;
+                    z = z + arctan(i);
+                end else begin
+                    x = x - (y >>> i);
+                    y = y + shifted_x;
+                    z = z - arctan(i);
+                end
+            end
+            reference_angle = z[15:10];
+        end
+    endfunction
+
+    // Pixel 0 or 127 and a center that give one offset
+    task present_offset;
+        input integer dx;
+        input integer dy;
+        reg [6:0]  x;
+        reg [6:0]  y;
+        reg [11:0] count;
+        begin
+            x = (dx > 32767) ? 7'd127 : 7'd0;
+            y = (dy > 32767) ? 7'd127 : 7'd0;
+            center_x = 16 * x - dx;
+            center_y = 16 * y - dy;
+            count = $random;
+            present(1'b1, {8'd0, x, y, 4'd0, count, 1'b1, 1'b0, 1'b1, 4'd0, reference_angle(dx, dy), count, 1'b0});
+        end
+    endtask
+
     // STIMULUS
     integer index;
     integer current_config;
@@ -187,6 +304,17 @@ module remap_lane_tb;
             present(1'b1, vectors[index]);
             pixels = pixels + 1;
             index = index + 1;
+        end
+
+        for (drain = 0; drain < LATENCY + 1; drain = drain + 1)
+            present(1'b0, 64'd0);
+        thresholds = {512{1'b1}};
+        stops = 128'd0;
+        for (index = 0; index < EXTREMES; index = index + 1) begin
+            if (($random & 3) == 0)
+                present(1'b0, 64'd0);
+            present_offset(extreme_dx[index], extreme_dy[index]);
+            pixels = pixels + 1;
         end
         for (drain = 0; drain < LATENCY + 1; drain = drain + 1)
             present(1'b0, 64'd0);
