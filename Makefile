@@ -33,6 +33,13 @@ synth floorplan place cts route finish:
 	$(STAMPS) check $(FLOW_WORK)
 	$(ORFS) $@; status=$$?; $(STAMPS) save $(FLOW_WORK); exit $$status
 
+# The outline and the zone split from the synthesized areas, at 54% and
+# four to one; their figures go into flow/config.mk at RTL freeze.
+.PHONY: zone-split
+zone-split: synth
+	$(ORFS) run RUN_SCRIPT=scripts/zone_split.tcl RUN_LOG_NAME_STEM=zone_split \
+		SPLIT_ODB=$(FLOW_RESULTS)/1_synth.odb SPLIT_UTILIZATION=54
+
 # ============================================================================
 # ECO AND HAND-OFF
 # ============================================================================

@@ -68,15 +68,18 @@ export SYNTH_KEEP_MODULES = pix_rx remap_lane cordic_angle ring_calc bin_merge b
 # every stage from here on.
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
-# Outline four times as long as tall at 54% of the synthesized cell and macro
-# area. Scan, repair and the tree come on top of that.
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN       = 2.16
+# Outline fixed at RTL freeze: four times as long as tall at 54% of the
+# synthesized cell and macro area (15,868 um2), on the placement grid. Scan,
+# repair and the tree come on top of that. Figures from make zone-split.
+export CORE_MARGIN = 2.16
+export CORE_AREA   = 2.160 2.160 345.006 87.750
+export DIE_AREA    = 0 0 347.166 89.910
 
 # Zone edges along x in 320ths of the core width: input, banks, transform,
-# accumulate and output.
-export FLOORPLAN_ZONES = 0 52 147 232 320
+# accumulate and output. Each zone is sized to its units' synthesized area at
+# one common density, the bank zone to four columns with 15 um channels
+# (make zone-split, at RTL freeze).
+export FLOORPLAN_ZONES = 0 53 140 233 320
 
 export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export FOOTPRINT_TCL       = flow/pins.tcl

@@ -28,8 +28,6 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # SETTINGS
-check {$::env(CORE_UTILIZATION) == 54} "starting utilization set to 54% ($::env(CORE_UTILIZATION))"
-check {$::env(CORE_ASPECT_RATIO) == 0.25} "outline set to four times as long as tall ($::env(CORE_ASPECT_RATIO))"
 check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"} \
     "signal routing on M2 to M7 ($::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER))"
 
