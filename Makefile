@@ -29,9 +29,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMPS = DONT_USE_CELLS="$(DONT_USE_CELLS)" scripts/stage_stamps.sh
 
 .PHONY: synth floorplan place cts route finish
+# The stages run one at a time up to the one asked for, and each is stamped
+# as soon as it ends, so a stopped run keeps what it finished.
+FLOW_STAGES := synth floorplan place cts route finish
+
 synth floorplan place cts route finish:
 	$(STAMPS) check $(FLOW_WORK)
-	$(ORFS) $@; status=$$?; $(STAMPS) save $(FLOW_WORK); exit $$status
+	for stage in $(FLOW_STAGES); do \
+	    $(ORFS) $$stage || exit 1; \
+	    $(STAMPS) save $(FLOW_WORK); \
+	    [ $$stage = $@ ] && break; \
+	done; true
 
 # The outline and the zone split from the synthesized areas, at 54% and
 # four to one; their figures go into flow/config.mk at RTL freeze.
@@ -136,7 +144,10 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 .PHONY: ci
-ci: model-check unit signoff-function flow-check
+# The function groups and the flow take about the same time, so they run
+# side by side, each log kept whole.
+ci: model-check unit
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-function flow-check
 
 # ============================================================================
 # UNIT BENCHES

@@ -494,6 +494,120 @@ chain behind a lockup latch. Bank and transform registers are clock gated
 through ``clock_gate``, whose test enable is ``scan_en``. During shift the
 macros' read and write enables are held off by ``scan_en``.
 
+Floorplan and implementation
+============================
+
+The RTL is frozen. The outline, the zone split and the budgets below were
+fixed from the frozen RTL's synthesis, and from here on an RTL change needs
+a reason from a report, a review or a failing test, given in its commit.
+
+Outline and zones
+-----------------
+
+The synthesized netlist holds 15,868 um2 of cells and macros (82,395 cells
+and the ten macros). At a starting utilization of 54% and four times as long
+as tall, the core is 342.85 x 85.59 um, and with a 2.16 um margin the die is
+347.17 x 89.91 um (31,213 um2). The long north and south edges abut the
+sibling engines and carry no pins.
+
+The core is split along x into four zones in data-flow order. Each zone is
+as wide as its macros plus its cells at one common density (53%), except
+the bank zone, which is held at four columns of a bank buffer (8.36 um) and
+a 15 um logic channel each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - x in the core (um)
+     - Contents
+   * - input
+     - 0 to 56.8
+     - ``pix_rx``, both remap lanes, ``bin_merge``
+   * - banks
+     - 56.8 to 150.0
+     - four columns, buffer A against the north edge (R0) and buffer B
+       against the south edge (MX), pins west, each bank's logic in the
+       channel west of its column
+   * - transform
+     - 150.0 to 249.6
+     - ``xform_ctrl``, ``fft_sdf``, ``spec_sep`` around the spectrum buffer
+       on the south edge
+   * - accumulate
+     - 249.6 to 342.8
+     - the running-sum macro turned (R90) against the north edge with its
+       pins facing south, ``corr_div`` and ``run_accum`` below it,
+       ``result_tx``, ``apb_if``, ``core_regs`` and the reset tree by the
+       east pins
+
+During the first spread of global placement, region guides hold each lane
+in one half of the input zone, each bank's logic in its channel, and the
+transform and accumulate units in their zones. They are removed before the
+timing-driven passes, so that buffers and later repair cells are placed
+freely. The turned macro sits on the M5 track grid, because its pin
+squares are reached from M5.
+
+Pins and routing
+----------------
+
+The pixel stream, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the
+west edge, and the result stream, the APB port, ``pclk``, ``presetn``,
+``irq`` and ``scan_out`` are on the east edge, all on M4. Each ``scan_in[k]``
+and ``scan_out[k]`` sits in the middle of band ``k`` of eight horizontal
+bands, so every chain runs straight across. Signals are routed on M2 to M7.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, short M7 links, and M8
+and M9 straps on a 20 um pitch carry the supplies, with the block's supply
+pins on M9. The macros' M4 supply pins are joined from M5 (R0 and MX) or M6
+(the turned macro). Static drop is at most 3% per rail with 1.2 mW per
+two-port macro and 3 mW for the 256x256, measured from the block's own pins.
+The chip's grid budget must add the block's measured drop to its own.
+
+Clocking
+--------
+
+``clk`` has one tree of RVT buffers for the registers and the 41 clock
+gates. The tree builder balances the gates' branches against the ungated
+registers only coarsely, so after the tree every group of sinks (a gate's
+branch, a leaf buffer's registers, or a macro) that is clocked earlier than
+the latest group gets a chain of ``BUFx2`` ahead of it. Each macro is
+clocked by a buffer of its own, fed from the net ahead of the nearest leaf
+of the ungated tree, so that it sees the same insertion delay as the
+registers around it. ``pclk`` has a small tree of its own.
+
+The targets at the slow corner are a skew of at most 60 ps between the
+``clk`` registers and an insertion delay of at most 650 ps, which the chip's
+tree has to match. Registers on port paths must lie within 30 ps of the
+mean arrival, from which the port budgets count.
+
+Timing budgets and margins
+--------------------------
+
+- Setup uncertainty 27 ps and hold uncertainty 8 ps on both clocks, and 5%
+  derates early and late on cells and wires (10% on the macros, which have
+  only a typical view).
+- Port budgets count from the mean clock arrival at the registers: pixel
+  inputs 310 ps, result outputs 445 ps, APB 4.5 ns in and out.
+- The placed netlist must reach a setup WNS of -44 ps or better at the slow
+  corner with ideal clocks, as room for the tree and the repair after it.
+- Hold is repaired at the fast corner with 10 ps beyond the hold
+  uncertainty, to cover the step from estimated to extracted parasitics.
+- The flow times func mode with ``scan_en`` free, so that the shift paths
+  get hold repair. There the scan ports keep their 4.5 ns shift budgets,
+  and their paths and ``scan_en`` get eleven core cycles. These multicycles
+  exist only in the flow. Sign-off holds ``scan_en`` by case analysis in
+  each mode.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT. SLVT is admitted only for the timing repair
+after the clock tree. On the routed design at most 35% of the cells may be
+SLVT and at least 30% must be RVT, fill, taps and decaps left out.
+
 Units
 =====
 

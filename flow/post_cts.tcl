@@ -86,10 +86,11 @@ estimate_parasitics -placement
 # tree only coarsely (run r05: branch means from 471 to 572 ps at the slow
 # corner, macros from 304 ps, 274 ps of skew in all). Every group of sinks
 # that is clocked earlier than the latest group gets a chain of delay
-# buffers ahead of its clock gate, leaf buffer or macro clock buffer, in two
-# passes, so that the second can use the delay per buffer measured in the
-# first.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# buffers ahead of its clock gate, registers or macro clock buffer, in three
+# passes.
+# The chains use the tree's own buffer, so that a chain's last buffer can
+# drive a leaf's registers with the leaf's slew.
+set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
@@ -115,12 +116,14 @@ proc clock_branch {iterm} {
     return [list "" $path]
 }
 
-# Mean slow-corner latency of each group of sinks, and the input pin where
-# a group's delay goes in. A group is a clock gate's branch, a leaf buffer
-# of the ungated register tree, or a macro behind its own clock buffer.
+# Mean slow-corner latency of each group of sinks, and the pins that its
+# delay chain goes ahead of. A group is a clock gate's branch (its gate's
+# clock pin), a macro (the input of its own clock buffer), or the registers
+# that one buffer of the ungated tree drives directly (their clock pins, so
+# that the buffers below it keep their timing).
 proc branch_latencies {} {
     set sums [dict create]
-    set inputs [dict create]
+    set sinks [dict create]
     dict for {clock pins} [::clock_arrival::latencies] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
@@ -129,13 +132,24 @@ proc branch_latencies {} {
             lassign [clock_branch $iterm] gate path
             if {$gate ne ""} {
                 set key [$gate getName]
-                dict set inputs $key [$gate findITerm CLK]
-            } elseif {[llength $path]} {
-                set leaf [lindex $path 0]
-                set key [$leaf getName]
-                dict set inputs $key [$leaf findITerm A]
+                dict set sinks $key [list [$gate findITerm CLK]]
             } else {
-                continue
+                # The group keeps the name of its first tree buffer, above
+                # any delay chain already put in.
+                set leader ""
+                foreach buffer $path {
+                    if {![string match clkdelay_* [$buffer getName]]} {
+                        set leader $buffer
+                        break
+                    }
+                }
+                if {$leader eq ""} continue
+                set key [$leader getName]
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    dict set sinks $key [list [[lindex $path 0] findITerm A]]
+                } else {
+                    dict lappend sinks $key $iterm
+                }
             }
             dict lappend sums $key [dict get $corners slow]
         }
@@ -145,14 +159,18 @@ proc branch_latencies {} {
     dict for {key values} $sums {
         dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
-    return [list $means $inputs]
+    return [list $means $sinks]
 }
 
-proc insert_delay {iterm count master} {
+# A chain of delay buffers from the net of the first pin, which then drives
+# all the pins instead.
+proc insert_delay {iterms count master} {
     set block [ord::get_db_block]
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    $iterm disconnect
+    set net [[lindex $iterms 0] getNet]
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
     for {set k 0} {$k < $count} {incr k} {
         set index [incr ::delay_buffer_count]
         set buffer [odb::dbInst_create $block $master clkdelay_$index]
@@ -164,35 +182,49 @@ proc insert_delay {iterm count master} {
         $buffer setPlacementStatus PLACED
         set net $output
     }
-    $iterm connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
 }
 
+# The target is the latest group's mean before any chain goes in, and the
+# later passes make up what the earlier fell short of, each group by its own
+# measured delay per buffer.
 set ::delay_buffer_count 0
+lassign [branch_latencies] means sinks
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set first_means $means
+set chains [dict create]
 set buffer_delay 20e-12
-foreach pass {1 2} {
-    lassign [branch_latencies] means inputs
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set added [dict create]
+foreach pass {1 2 3} {
     dict for {key mean} $means {
-        set count [expr {int(($target - $mean) / $buffer_delay)}]
+        set step $buffer_delay
+        if {[dict exists $chains $key] && [dict exists $first_means $key]} {
+            set step [expr {([dict get $means $key] - [dict get $first_means $key]) / [dict get $chains $key]}]
+        }
+        set count [expr {$step > 0 ? int(($target - $mean) / $step + 0.5) : 0}]
         puts [format "Balance pass %d: %-40s mean %.1f ps, %d buffers" $pass $key [expr {$mean * 1e12}] $count]
         if {$count > 0} {
-            insert_delay [dict get $inputs $key] $count $delay_master
-            dict set added $key [list $mean $count]
+            insert_delay [dict get $sinks $key] $count $delay_master
+            dict incr chains $key $count
         }
     }
     estimate_parasitics -placement
-    if {$pass == 1 && [dict size $added]} {
-        lassign [branch_latencies] after
-        set steps {}
-        dict for {key entry} $added {
-            lassign $entry mean count
-            lappend steps [expr {([dict get $after $key] - $mean) / $count}]
+    lassign [branch_latencies] means sinks
+
+    # After the first pass the delay per buffer is known for each group with
+    # a chain, and their mean serves the groups without one.
+    if {$pass == 1 && [dict size $chains]} {
+        set total 0.0
+        dict for {key count} $chains {
+            set total [expr {$total + ([dict get $means $key] - [dict get $first_means $key]) / $count}]
         }
-        set buffer_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+        set buffer_delay [expr {$total / [dict size $chains]}]
         puts [format "Delay per buffer: %.1f ps" [expr {$buffer_delay * 1e12}]]
     }
 }
+puts [format "Balance target %.1f ps, groups from %.1f to %.1f ps" [expr {$target * 1e12}] \
+    [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]]
 detailed_placement
 estimate_parasitics -placement
 

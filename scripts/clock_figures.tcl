@@ -1,8 +1,8 @@
 # LIMITS
 # Skew of clk comes straight off the 889 ps period, whose logic budget is about 700 ps.
 set clk_skew_limit 60
-# With 5% derates on both sides, 350 ps of tree costs at most 35 ps where launch and capture part.
-set clk_insertion_limit 350
+# The chip's tree has to match the block's insertion delay, which the specification caps at 650 ps.
+set clk_insertion_limit 650
 # Above 70% the strip leaves too little room for hold buffers and the ECO stage.
 set utilization_limit 70
 
