@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case worked through the plan. A second round on the plan
-added R2-1 to R2-3. The table gives the fix, or the reason for none, and
+added R2-1 to R2-3. R3-1 came from the first global route at the frozen
+outline, not from a review, and changed the floorplan. The table gives the fix, or the reason for none, and
 the test or run that covers it. A test named here is a run of the top-level
 testbench (``+test=NAME``), a unit bench under ``tb/unit``, or a flow run
 recorded under ``runs/``.
@@ -136,3 +137,12 @@ recorded under ``runs/``.
        are locked from the accepted ``START`` to the last readout beat.
        Writes meanwhile end with ``pslverr`` and no effect.
      - ``+test=registers``
+   * - R3-1
+     - The running-sum macro turned (R90) has ``rd_out[0]`` 24 nm from the
+       end of a VSS bar on M4, reachable only along M4's non-preferred
+       direction, and the router stops with no access point for it.
+     - serious
+     - At the frozen outline the core is 85.6 um tall, so the 84 um macro
+       stands upright (MY) against the north edge with its pins facing
+       east, and the accumulate units sit east of it.
+     - runs r05 and r06 (failure), r07 (global route)

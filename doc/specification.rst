@@ -535,17 +535,22 @@ a 15 um logic channel each.
        on the south edge
    * - accumulate
      - 249.6 to 342.8
-     - the running-sum macro turned (R90) against the north edge with its
-       pins facing south, ``corr_div`` and ``run_accum`` below it,
-       ``result_tx``, ``apb_if``, ``core_regs`` and the reset tree by the
-       east pins
+     - the running-sum macro upright and mirrored (MY) against the north
+       edge with its pins facing east, ``corr_div`` and ``run_accum`` east
+       of it, ``result_tx``, ``apb_if``, ``core_regs`` and the reset tree by
+       the east pins
 
 During the first spread of global placement, region guides hold each lane
 in one half of the input zone, each bank's logic in its channel, and the
 transform and accumulate units in their zones. They are removed before the
 timing-driven passes, so that buffers and later repair cells are placed
-freely. The turned macro sits on the M5 track grid, because its pin
-squares are reached from M5.
+freely.
+
+The plan had the running-sum macro turned (R90), because it is 84 um tall.
+The frozen core is 85.6 um tall, so it stands upright. Turned, one of its
+pin squares lies 24 nm from the end of a VSS bar and can be reached only
+along M4's non-preferred direction, and the router found no access point
+for it.
 
 Pins and routing
 ----------------
@@ -561,8 +566,7 @@ Power grid
 
 M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, short M7 links, and M8
 and M9 straps on a 20 um pitch carry the supplies, with the block's supply
-pins on M9. The macros' M4 supply pins are joined from M5 (R0 and MX) or M6
-(the turned macro). Static drop is at most 3% per rail with 1.2 mW per
+pins on M9. The macros' M4 supply pins are joined from the M5 straps. Static drop is at most 3% per rail with 1.2 mW per
 two-port macro and 3 mW for the 256x256, measured from the block's own pins.
 The chip's grid budget must add the block's measured drop to its own.
 

@@ -78,29 +78,24 @@ set x [site_x [expr {($transform_start + $transform_end - $width) / 2}] $core_le
 place $spectrum $x $core_bottom MX
 
 # RUNNING SUMS
-# The 256x256 is taller than the north half of the strip, so it is turned
-# (R90), 84 um wide and 33.25 um tall, against the north edge at the start of
-# the accumulate zone. Its pins then face south into the core.
+# Upright and mirrored (MY) at the start of the accumulate zone, against the
+# north edge, with its pins on its east side facing the divider, the
+# accumulator and the result stream. The frozen core is 85.6 um tall, so the
+# 84 um macro fits upright. Turned (R90), one pin square sits 24 nm from
+# the end of a VSS bar and can be reached only along M4's non-preferred
+# direction, and the router found no access point for it (DRT-0073, runs
+# r05 and r06).
 set sums [macros_of fakeram7_256x256]
 if {[llength $sums] != 1} {
     error "expected one fakeram7_256x256, found [llength $sums]"
 }
 set master [$sums getMaster]
-set turned_width [expr {[$master getHeight] / double($dbu)}]
-set turned_height [expr {[$master getWidth] / double($dbu)}]
-set x [site_x [expr {min($accumulate_start, $core_right - $turned_width)}] $core_left]
-place $sums $x [expr {$core_top - $turned_height}] R90
-
-# Turned, its M4 pin squares sit along the south edge and are reached from
-# M5, so the macro moves east onto the M5 track grid. Off the grid, the
-# router found no access point for one pin (DRT-0073, run r05).
-set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-lassign [$m5_tracks getGridPatternX 0] track_origin track_count track_step
-lassign [[$sums findITerm {rd_out[0]}] getAvgXY] - pin_x
-set shift [expr {($track_origin - $pin_x) % $track_step}]
-$sums setPlacementStatus PLACED
-$sums setLocation [expr {[lindex [$sums getLocation] 0] + $shift}] [lindex [$sums getLocation] 1]
-$sums setPlacementStatus FIRM
+set height [expr {[$master getHeight] / double($dbu)}]
+if {$height > $core_top - $core_bottom} {
+    error "the running-sum macro ($height um) is taller than the core"
+}
+set x [site_x $accumulate_start $core_left]
+place $sums $x [expr {$core_top - $height}] MY
 
 # Every macro is placed above, and rtl_macro_placer, which the flow runs next,
 # rejects the 256x256 by its upright height (MPL-0006), so it is skipped.

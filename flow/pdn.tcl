@@ -33,13 +33,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# The macros' supply pins are M4 bars along their width. Upright and
-# mirrored macros are crossed by the M5 straps, the turned 256x256 by M6.
+# The macros' supply pins are M4 bars along their width, crossed and joined
+# by the M5 straps.
 
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+    -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x256} -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
-    -cells fakeram7_256x256 -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macro_turned -layers {M4 M6}

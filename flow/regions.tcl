@@ -123,10 +123,12 @@ dict set boxes lane_1 [list $lanes_left $middle $lanes_right $core_top]
 # macro, over the channel and column of bank 3 and the spectrum buffer.
 dict set boxes transform [list [dict get $bank_right 2] $core_bottom $sums_left $core_top]
 
-# The divider and the accumulator sit under the running-sum macro, whose pins
-# face south. East of it the result stream and the APB slave stay free
-# beside their pins.
-dict set boxes accumulate [list $sums_left $core_bottom $sums_right $sums_bottom]
+# The divider and the accumulator sit east of the running-sum macro, whose
+# pins face east, in a strip sized to fill half of it. East of them the
+# result stream and the APB slave stay free beside their pins.
+set accumulate_left [expr {$sums_right + $keepout}]
+set width [expr {ceil([dict get $area accumulate] / ($strip_fill * $core_height) / $site_width) * $site_width}]
+dict set boxes accumulate [list $accumulate_left $core_bottom [expr {$accumulate_left + $width}] $core_top]
 
 # GROUPS
 # The placer sees only a region's own fixed cells as obstacles, so a macro

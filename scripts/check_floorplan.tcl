@@ -105,8 +105,8 @@ foreach macro $macros {
                 "$name MX against the south edge in the transform zone ($orient)"
         }
         fakeram7_256x256/* {
-            check {$orient eq "R90" && $flush_north && $centre > $accumulate_start} \
-                "$name R90 against the north edge in the accumulate zone ($orient)"
+            check {$orient eq "MY" && $flush_north && $centre > $accumulate_start} \
+                "$name MY against the north edge in the accumulate zone ($orient)"
         }
         default {
             check 0 "$name ($master) is not a planned macro"
