@@ -19,7 +19,9 @@ FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/xcc_engine/base
 # Instantiated cells are not affected: the clock gates stay ICGx1.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile is not safe to run in parallel (a stage's SDC is a
+# side product of its database), so it always runs with one job.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
@@ -111,7 +113,7 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 # so the log of check-placed is searched for them.
 .PHONY: flow-check check-placed check-early check-floorplan
 flow-check: place
-	$(MAKE) check-placed check-early check-floorplan
+	$(MAKE) -j1 check-placed check-early check-floorplan
 
 check-placed:
 	$(ORFS) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$(PLACED_ODB)
