@@ -101,6 +101,15 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# Layout picture, one colour a unit, of any database.
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_PNG ?= build/layout.png
+
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DUMP=build/picture_cells.txt openroad -no_init -exit scripts/dump_cells.tcl
+	python3 scripts/layout_picture.py build/picture_cells.txt $(PICTURE_PNG)
+
 # ============================================================================
 # FLOW CHECKS (CI)
 # ============================================================================

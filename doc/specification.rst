@@ -513,7 +513,7 @@ sibling engines and carry no pins.
 The core is split along x into four zones in data-flow order. Each zone is
 as wide as its macros plus its cells at one common density (53%), except
 the bank zone, which is held at four columns of a bank buffer (8.36 um) and
-a 15 um logic channel each.
+a logic channel of at least 15 um each.
 
 .. list-table::
    :header-rows: 1
@@ -525,16 +525,16 @@ a 15 um logic channel each.
      - 0 to 56.8
      - ``pix_rx``, both remap lanes, ``bin_merge``
    * - banks
-     - 56.8 to 150.0
+     - 56.8 to 151.1
      - four columns, buffer A against the north edge (R0) and buffer B
        against the south edge (MX), pins west, each bank's logic in the
        channel west of its column
    * - transform
-     - 150.0 to 249.6
+     - 151.1 to 250.7
      - ``xform_ctrl``, ``fft_sdf``, ``spec_sep`` around the spectrum buffer
        on the south edge
    * - accumulate
-     - 249.6 to 342.8
+     - 250.7 to 342.8
      - the running-sum macro upright and mirrored (MY) against the north
        edge with its pins facing east, ``corr_div`` and ``run_accum`` east
        of it, ``result_tx``, ``apb_if``, ``core_regs`` and the reset tree by

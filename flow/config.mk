@@ -79,7 +79,7 @@ export DIE_AREA    = 0 0 347.166 89.910
 # accumulate and output. Each zone is sized to its units' synthesized area at
 # one common density, the bank zone to four columns with 15 um channels
 # (make zone-split, at RTL freeze).
-export FLOORPLAN_ZONES = 0 53 140 233 320
+export FLOORPLAN_ZONES = 0 53 141 234 320
 
 export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export FOOTPRINT_TCL       = flow/pins.tcl

@@ -43,7 +43,8 @@ set core_width [expr {4.0 * $core_height}]
 # SPLIT
 # Each zone is as wide as its macros plus its cells at one common density,
 # so that density is the same in every zone. The bank zone is at least four
-# columns of a bank buffer and its 15 um logic channel, and when it is held
+# columns of a bank buffer and its 15 um logic channel, with 1.5 um more for
+# the rounding of the zone edges to 320ths of the core, and when it is held
 # there the density is solved again for the other zones.
 set bank_width 0.0
 foreach inst [$block getInsts] {
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
         set bank_width [expr {[[$inst getMaster] getWidth] / $dbu}]
     }
 }
-set minimum [dict create input 0.0 banks [expr {4 * ($bank_width + 15.0)}] transform 0.0 accumulate 0.0]
+set minimum [dict create input 0.0 banks [expr {4 * ($bank_width + 15.0) + 1.5}] transform 0.0 accumulate 0.0]
 set held {}
 while 1 {
     set free_area [expr {$core_area}]
