@@ -544,7 +544,9 @@ During the first spread of global placement, region guides hold each lane
 in one half of the input zone, each bank's logic in its channel, and the
 transform and accumulate units in their zones. They are removed before the
 timing-driven passes, so that buffers and later repair cells are placed
-freely.
+freely. Every macro origin sits on the M4 and M5 track grid, within one
+track of its edge, because the macros' pins carry the track offset and
+fall between tracks otherwise.
 
 The plan had the running-sum macro turned (R90), because it is 84 um tall.
 The frozen core is 85.6 um tall, so it stands upright. Turned, one of its

@@ -85,11 +85,7 @@ export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export FOOTPRINT_TCL       = flow/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
-# No rows within 3 um of a macro's side faces, so that the pins on those
-# faces have a band free of cells and rail vias to leave by. With 1.08 um,
-# the M2 to M5 via stacks of the strap beside each bank buffer fenced its
-# pins in, and detailed routing found no path for them (DRT-0255, run r07).
-export MACRO_ROWS_HALO_X   = 3.0
+export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = flow/pdn.tcl
 

@@ -97,6 +97,38 @@ if {$height > $core_top - $core_bottom} {
 set x [site_x $accumulate_start $core_left]
 place $sums $x [expr {$core_top - $height}] MY
 
+# TRACK ALIGNMENT
+# A macro's pins carry the track offset inside the macro, so its origin must
+# sit on the routing grid or its pins fall between tracks. Off the grid by
+# 6 nm, every bank buffer's pins on M4 had no path out (DRT-0255, run r07).
+# Each macro moves by less than one pitch: down on the north edge, up on the
+# south edge, and west, onto the M4 rows and the M5 columns.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m4_tracks getGridPatternY 0] row_origin row_count row_step
+lassign [$m5_tracks getGridPatternX 0] column_origin column_count column_step
+foreach inst [concat $bank_buffers $spectrum $sums] {
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin $iterm
+            break
+        }
+    }
+    lassign [$pin getAvgXY] - pin_x pin_y
+    lassign [$inst getLocation] x y
+    set up [expr {($row_origin - $pin_y) % $row_step}]
+    if {[$inst getOrient] eq "MX"} {
+        set y [expr {$y + $up}]
+    } else {
+        set y [expr {$y - ($row_step - $up) % $row_step}]
+    }
+    set x [expr {$x - ($pin_x - $column_origin) % $column_step}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
 # Every macro is placed above, and rtl_macro_placer, which the flow runs next,
 # rejects the 256x256 by its upright height (MPL-0006), so it is skipped.
 proc rtl_macro_placer {args} {

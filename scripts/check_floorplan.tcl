@@ -83,8 +83,9 @@ foreach macro $macros {
     set master [[$inst getMaster] getName]
     set orient [$inst getOrient]
     set centre [expr {($left + $right) / 2}]
-    set flush_north [expr {abs($top - $core_top) < 0.001}]
-    set flush_south [expr {abs($bottom - $core_bottom) < 0.001}]
+    # Within one M4 track of the edge, where the track alignment puts it.
+    set flush_north [expr {$top <= $core_top + 0.001 && $core_top - $top < 0.048}]
+    set flush_south [expr {$bottom >= $core_bottom - 0.001 && $bottom - $core_bottom < 0.048}]
     if {$flush_north} {
         lappend north $macro
     }
