@@ -2,11 +2,12 @@
 Runs
 ====
 
-Every run below was made at 889 ps at the slow corner (SS, RVT and LVT,
-SLVT on the dont_use list) through detailed placement with scan flops and
-chains. Timing is OpenSTA on the placed database with ideal clocks, 27 ps of
-setup uncertainty, 5% derates and placement parasitics. Routing has not
-been run yet, so the overflow and DRC columns are empty.
+Every run below was made at 889 ps at the slow corner (SS, RVT and LVT
+in synthesis, SLVT admitted only in the repair after the clock tree), with
+scan flops and chains. Placed timing is OpenSTA on the placed database with
+ideal clocks, 27 ps of setup uncertainty, 5% derates and placement
+parasitics. Timing after the tree is the flow's own, with propagated clocks
+and placement parasitics at both corners. Routed figures are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +67,43 @@ been run yet, so the overflow and DRC columns are empty.
      - 
      - 86,836
      - 351.6 x 91.1
+   * - r05
+     - older than 9c2a369 (left in the build folder)
+     - flat, large units kept
+     - clock tree, stopped in global route
+     - -214.0 after the tree
+     - -193.4
+     - 
+     - 
+     - 
+     - 79,049
+     - 
+   * - r06
+     - a4d6a04 (RTL of r04)
+     - as r04, region guides
+     - clock tree, stopped in global route
+     - -43.7 placed, -8.3 after the tree
+     - -1.9 placed, -0.01 after the tree
+     - 
+     - 
+     - 
+     - 86,836
+     - 
+   * - r07
+     - e703840 (frozen RTL 9108557)
+     - as r04
+     - see r07_frozen.rst
+     - -15.5 placed, +0.1 after the tree, -0.6 at global route
+     - -0.03 placed, 0 after the tree
+     - 
+     - 0
+     - 
+     - 82,395
+     - 347.2 x 89.9
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
-Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``.
+Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
+``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``.
