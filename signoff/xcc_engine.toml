@@ -66,3 +66,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched on the placed database, so scan_out is rewired there"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch on the chain's step from the pclk flops to the clk flops, placed by the scan stitch after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word-aligned, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "an access starts on psel alone and completes on pready, so the access phase strobe carries nothing new"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]"]
+reason = "a pixel holds a 12-bit count and a bad-pixel flag in bit 15, and bits 14:12 are reserved"
