@@ -5,8 +5,8 @@ load_design 6_final.odb 6_final.sdc
 # Both corners read the extraction of the final report, so the ECO judges
 # the same wires as sign-off.
 set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
 }
 set_propagated_clock [all_clocks]
 
