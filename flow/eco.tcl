@@ -21,20 +21,74 @@ proc slack_summary {label} {
 lassign [slack_summary "before"] setup hold
 set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
 file mkdir $eco_results
+set block [ord::get_db_block]
+
+# CONSTANT NETS
+# A kept module whose input is tied at the top keeps its own inverter of the
+# tie, so a few inverters drive a constant net to 31 loads. repair_design
+# skips constant nets, but sign-off still holds them to the slew limit, so
+# their drivers are sized up below. A net is constant when a tie cell drives
+# it, or an inverter or buffer whose input is constant.
+set constant_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set constant_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set constant_drivers {}
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(INV|BUF)x[0-9]+[a-z]*_ASAP7_75t_[RL]$} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        if {![dict exists $constant_nets [$input getName]]} continue
+        if {[dict exists $constant_nets [$output getName]]} continue
+        dict set constant_nets [$output getName] 1
+        set loads [expr {[llength [$output getITerms]] - 1}]
+        set strength [regsub {^(INV|BUF)x([0-9]+).*$} [[$inst getMaster] getName] {\2}]
+        if {$loads >= 8 && $strength < 4} {
+            lappend constant_drivers $inst
+        }
+        set grown 1
+    }
+}
+
+# SCAN OUTPUTS
+# The chains are stitched after the ports were buffered, so each scan_out
+# is driven straight from its last flop. A buffer beside each pin isolates
+# the flop from the load outside.
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        lappend scan_outputs $bterm
+    }
+}
 
 # NOTHING TO FIX
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [llength $constant_drivers] == 0 && [llength $scan_outputs] == 0} {
     puts "ECO: no violation at either corner, database passed on unchanged"
     write_db $eco_results/6_1_fill.odb
     write_sdc -no_timestamp $eco_results/6_1_fill.sdc
     exit
 }
 
-# REPAIR
-# Fillers leave first so that new and resized cells find room. Only the
-# nets that repair or legalization touched are routed again.
-# Each net's pins with their cells' masters and places, so that the nets
-# that the repair touched can be found afterwards.
+# EDITS AND REPAIR
+# Fillers leave first so that new and resized cells find room. Each net's
+# pins with their cells' masters and places are recorded, so that the nets
+# that the edits, the repair or legalization touched can be routed again.
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -53,6 +107,38 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 set before [net_signatures]
 global_route -start_incremental
+
+foreach inst $constant_drivers {
+    set target [expr {[string match INV* [[$inst getMaster] getName]] ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    puts "ECO: constant net driver [$inst getName] [[$inst getMaster] getName] sized to $target"
+    $inst swapMaster [[ord::get_db] findMaster $target]
+}
+
+foreach bterm $scan_outputs {
+    regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+    set box [$bterm getBBox]
+    set x [expr {[ord::dbu_to_microns [$box xMin]] - 3.0}]
+    set y [ord::dbu_to_microns [$box yMin]]
+    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+        -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+        -buffer_name scan_out_buffer_$chain]]
+    puts "ECO: $buffer drives [$bterm getName]"
+
+    # The chain that the pclk flops close leaves from u_apb.pslverr, about
+    # 250 ps of tree ahead of clk. Its output hold in shift mode is judged
+    # against the mean arrival of clk, which the flow does not see (its SDC
+    # has no hold from pclk to scan_out), so six buffers, about 110 ps at
+    # the slow and 55 ps at the fast corner, stand ahead of the pin buffer.
+    # Setup on that pin has the 4.5 ns shift budget.
+    if {$chain == 2} {
+        for {set stage 0} {$stage < 6} {incr stage} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $buffer/A] \
+                -location [list $x $y] -buffer_name scan_out_delay_$stage
+        }
+        puts "ECO: six delay buffers ahead of $buffer"
+    }
+}
+
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -62,21 +148,53 @@ check_placement -verbose
 set touched 0
 dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr touched
 }
-puts "ECO: $touched nets changed by the repair"
+puts "ECO: $touched nets changed by the edits and the repair"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+
+# The router can stop on a pin without an access point (DRT-1231), on an
+# untouched cell beside a new one. The wires of that cell's nets are then
+# removed too and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || [llength $pins] == 0} {
+        error "ECO detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: no instance for pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "ECO: wires of [$inst getName] removed after DRT-1231 on $pin"
+    }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -85,6 +203,7 @@ global_connect
 # figures here still use the old wires.
 estimate_parasitics -global_routing
 slack_summary "after, global-route parasitics"
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $eco_results/6_1_fill.odb
 write_sdc -no_timestamp $eco_results/6_1_fill.sdc
