@@ -60,11 +60,28 @@ stage_database() {
 }
 
 # Oldest first, so that touching keeps the order in which ORFS made them.
+# The kernel stamps files in coarse ticks, so files written in one tick
+# share a date and are ordered by name, which follows the ORFS step number.
 stage_files() {
     extra=""
     [ "$1" = 1 ] && extra="$results/mem.json $results/clock_period.txt"
     [ "$1" = 5 ] && extra="$results/route.guide"
-    ls -tr $results/$1_* $logs/$1_* $extra 2>/dev/null || true
+    for file in $results/$1_* $logs/$1_* $extra; do
+        [ -e "$file" ] && stat -c '%.9Y %n' "$file"
+    done | sort -k1,1n -k2,2 | cut -d' ' -f2-
+}
+
+# Touched files get dates 10 ms apart, ending now, so that no two share a
+# tick and every later stage stays newer than every earlier one.
+touch_step=0
+touch_start=$(( $(date +%s) - 2 ))
+touch_in_order() {
+    for file in "$@"; do
+        touch_step=$((touch_step + 1))
+        seconds=$((touch_start + touch_step / 100))
+        milliseconds=$(printf '%03d' $(( (touch_step % 100) * 10 )))
+        touch -d "@$seconds.$milliseconds" "$file"
+    done
 }
 
 mkdir -p "$stamps"
@@ -76,9 +93,7 @@ for stage in 1 2 3 4 5 6; do
     case $mode in
         check)
             if [ -f "$database" ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$hash" ]; then
-                for file in $(stage_files $stage); do
-                    touch "$file"
-                done
+                touch_in_order $(stage_files $stage)
                 echo "stage $stage: inputs unchanged, kept"
             else
                 for later in $(seq $stage 6); do
