@@ -566,10 +566,14 @@ bands, so every chain runs straight across. Signals are routed on M2 to M7.
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, short M7 links, and M8
-and M9 straps on a 20 um pitch carry the supplies, with the block's supply
-pins on M9. The macros' M4 supply pins are joined from the M5 straps. Static drop is at most 3% per rail with 1.2 mW per
-two-port macro and 3 mW for the 256x256, measured from the block's own pins.
+M1 and M2 rails, M5 straps on a 2.7 um pitch, M6 straps on a 5.4 um pitch,
+short M7 links on a 10 um pitch, and M8 and M9 straps on a 20 um pitch carry
+the supplies, with the block's supply pins on M9. The macros' M4 supply pins
+are joined from the M5 straps. Static drop is at most 3% per rail with 1.2 mW
+per two-port macro and 3 mW for the 256x256, measured from the block's own
+pins. With M5 at 5.4 um and the M7 links at 20 um, run r08 measured 3.57%
+beside the spectrum buffer. The denser M5 and M7 were tried on that routed
+design with the grid alone rebuilt, and gave 1.90% on VDD and 1.61% on VSS.
 The chip's grid budget must add the block's measured drop to its own.
 
 Clocking

@@ -7,17 +7,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails, M5 and M6 straps as on the platform, M8 and M9 straps on
-# top with the block's supply pins on M9. M7 carries only narrow links from
-# M6 up to M8, under the M9 straps, and is otherwise left to signals.
+# M1 and M2 rails, M5 and M6 straps, M8 and M9 straps on top with the
+# block's supply pins on M9. M7 carries narrow links from M6 up to M8 and is
+# otherwise left to signals. The M5 straps stand at half the platform's
+# pitch and the M7 links at half the M9 pitch, because with the platform's
+# M5 pitch and one M7 link a net every 20 um the static drop reached 3.6% at
+# the spectrum buffer, against 3%.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.528
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
