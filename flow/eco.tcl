@@ -165,7 +165,17 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 
 # The router can stop on a pin without an access point (DRT-1231), on an
 # untouched cell beside a new one. The wires of that cell's nets are then
-# removed too and the route is run again.
+# removed and the route is run again. A cell that stops it a second time is
+# moved two sites over and legalized, and every net that this moves is
+# routed again.
+proc remove_wires {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set stopped_cells [dict create]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -175,6 +185,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 3 || [llength $pins] == 0} {
         error "ECO detailed route failed: $message"
     }
+    set moved {}
     foreach {line pin} $pins {
         set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set inst [$block findInst $name]
@@ -184,17 +195,36 @@ for {set attempt 1} {1} {incr attempt} {
         if {$inst eq "NULL"} {
             error "ECO: no instance for pin $pin"
         }
+        if {[dict exists $stopped_cells [$inst getName]]} {
+            lappend moved $inst
+        }
+        dict set stopped_cells [$inst getName] 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                remove_wires $net
             }
         }
         puts "ECO: wires of [$inst getName] removed after DRT-1231 on $pin"
     }
+    if {[llength $moved] > 0} {
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        set before_move [net_signatures]
+        global_route -start_incremental
+        foreach inst $moved {
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + 2 * $site_width}] $y
+            puts "ECO: [$inst getName] moved two sites after a second DRT-1231"
+        }
+        detailed_placement
+        dict for {name pins} [net_signatures] {
+            if {[dict exists $before_move $name] && [dict get $before_move $name] eq $pins} continue
+            remove_wires [$block findNet $name]
+        }
+        global_route -end_incremental
+    }
 }
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
