@@ -100,10 +100,33 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 
      - 82,395
      - 347.2 x 89.9
+   * - r08
+     - 01e9210 (frozen RTL 9108557)
+     - as r04
+     - routed and finished, sign-off before the ECO, see r08_routed.rst
+     - -15.5 placed, -19.4 routed (sign-off, SS)
+     - -0.03 placed, -0.04 routed
+     - 21 routed (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 82,395
+     - 347.2 x 89.9
+   * - r09
+     - e973a8f (frozen RTL, denser grid)
+     - as r04
+     - global route, stopped there to free memory for the r08 ECO
+     - -13.3 placed, -1.6 at global route
+     - -0.03 placed, -0.01 at global route
+     -
+     - 0 (18.5% usage)
+     -
+     - 82,395
+     - 347.2 x 89.9
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
-``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``.
+``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
+``r08_routed.rst``.

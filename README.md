@@ -9,9 +9,9 @@ sums over a run of frames and streamed out at the end of the run. It is
 hardened once in ASAP7 at 1.125 GHz as one flat macro with ten SRAM macros, and
 the chip places eight copies side by side.
 
-![placed layout](runs/r07_place.png)
+![routed layout](runs/r08_routed.png)
 
-The picture is the detailed placement of run r07, one colour per unit: the
+The picture is the routed database of run r08, one colour per unit: the
 two remap lanes (greens) in the input zone at the west end, the eight bank
 buffers in four columns with their logic in the channels, the FFT (purple)
 and the separation (cyan) around the spectrum buffer, the running-sum macro
@@ -23,36 +23,74 @@ accumulator east of it, beside the result and APB pins.
 The RTL is frozen (commit 9108557), with the outline fixed from its
 synthesized area. The flow runs from the checkout to GDS, an ECO stage and
 the hand-off views (`make handoff`), and `make signoff` adds the whole
-sign-off run and the project's own scripts. Figures below come from run r07
-(commit f3fb923) unless named otherwise.
+sign-off run and the project's own scripts.
+
+Run r08 (commit 01e9210) is the first routed design with a whole sign-off
+run in both modes at SS, TT and FF, made on its routed database before the
+ECO stage. Its figures are in `runs/signoff.csv` and
+[runs/r08_routed.rst](runs/r08_routed.rst). It ended `SIGNOFF FAIL` with 23
+checks passed and four failed: slack, clocks, electrical and ir. DRC, LVS,
+routing, equivalence and gate-level simulation passed.
+
+Changes made after r08 and not yet in a whole routed run: the ECO stage's
+fixes for constant-net slew, scan output buffers and the `scan_out[2]`
+output hold (its route ran, and was stopped by the machine's memory, see the
+record), the denser power grid (run r09 reached global route with it, with
+no overflow), and the restart dates of `scripts/stage_stamps.sh`.
 
 Closed: the function at the ports against the model (eleven bench runs,
-coverage and mutants through `signoff`), the throughput targets, placed
-timing before freeze, the floorplan (outline, zones, macros, pins, grid,
-scan chains) and the flow checks.
+coverage 99.7% of lines and 99.5% of branches, mutants 96.7%), the
+throughput targets, placed timing, the floorplan and scan chains, DRC, LVS,
+routing, the Vt mix and the own scan and reset simulations on the routed
+netlist.
 
 Open: see the table and `signoff/pending`. **The design is not signed off.**
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, placed | WNS no worse than -44 ps at placement, ideal clocks | -14.8 ps, TNS -0.09 ns | run r07 |
-| Core clock at SS, after the tree | 889 ps | WNS +0.4 ps, TNS 0, hold +8.3 ps (placement parasitics) | run r07 |
+| Core clock at SS, placed | WNS no worse than -44 ps at placement, ideal clocks | -15.5 ps, TNS -0.03 ns | run r08 (as r07) |
+| Core clock at SS, routed | 889 ps | WNS -19.4 ps, 5 endpoints | run r08, `signoff` |
+| Hold, routed | no miss at any corner | -11.5 ps at FF (21 endpoints); `scan_out[2]` output hold in shift -87.3 ps at SS | run r08, `signoff` |
+| Clock pin slew | 60 ps at TT | 179 ps, 188 pins | run r08, `signoff` |
+| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 98.6 ps and 682.0 ps | run r08, `scripts/clock_figures.tcl` |
+| Port registers (clk, SS) | within 44.5 ps of the mean | 28.6 ps | run r08, `signoff` |
+| Static IR drop | 3% per rail | VDD 3.57%, VSS 3.06%; 1.90% and 1.61% with the grid now in `flow/pdn.tcl` (grid rebuilt alone on r08) | run r08, `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.3%, RVT 82.9% | run r08, `scripts/vt_mix.tcl` |
+| Slew and capacitance | Liberty limits | 131 pins over the slew limit on constant nets | run r08, `signoff` |
+| DRC, LVS | clean | clean | run r08, `signoff` |
+| Power | (estimate) | 97.0 mW at TT | run r08, `signoff` |
 | Frame intake (workload) | at most 8,600 cycles | 8,251 | bench `+test=workload` |
 | Transform stall | 0 | 0 | bench `+test=workload` |
 | Workload frames | at least 4 | 4 | bench `+test=workload` |
 | Readout cycles | about 1,536 | 1,536 | bench `+test=workload` |
 | Transform of one frame | before the next frame ends | 4,596 cycles | bench `+test=workload` |
-| Cells | about 50,000 (estimate); 100,000 locked | 82,395 at synthesis | run r07 |
+| Cells | about 50,000 (estimate); 100,000 locked | 82,395 at synthesis | run r08 |
 | Bin update latency | at most 5 cycles | 3 edges | unit bench `bin_bank_tb` |
-| Utilization at floorplan | 54% | 54% of synthesized area (15,868 um2); 48.5% of free area at global placement | run r07 |
+| Utilization | 54% at floorplan | 54% of synthesized area; 53.8% of free area routed | run r08 |
 | Outline | four to one | core 342.85 x 85.59 um, die 347.17 x 89.91 um (31,213 um2) | frozen, `flow/config.mk` |
-| Global route | no overflow | 0 overflow, 18% of resources | run r07 |
+| Global route | no overflow | 0 overflow, 17.9% of resources | run r08 |
+| Detailed route | no violation | 0 after seven iterations, 415,011 um of wire | run r08 |
 
-The figures name the run that made them. Runs are listed in
-[runs/README.rst](runs/README.rst), and every miss stands in `signoff/pending`.
+Timing figures that involve the SRAM macros are estimates, because their
+Liberty views are typical only. The figures name the run that made them.
+Runs are listed in [runs/README.rst](runs/README.rst), and every miss stands
+in `signoff/pending`.
 
 ## Known weaknesses
 
+- The clock tree misses its targets on the routed design. Eight leaf nets of
+  the small gated trees (`u_xform`, `u_div`) carry 19 to 21 fF of wire and
+  reach 179 ps of slew at TT against 60 ps, and the branch balance that
+  holds the groups within about 60 ps after the tree ends at 98.6 ps of skew
+  and 682 ps of insertion delay once routed. The likely cause is the sink
+  clustering of those trees, which spreads a leaf over a long wire.
+- The chain that the pclk flops close ends on `u_apb.pslverr`, about 250 ps
+  of tree ahead of clk, so its scan output misses output hold in shift mode
+  by 87 ps at SS. The ECO stage adds delay there. Stitching that chain so
+  that it ends on a clk flop would remove the cause.
+- The ECO route stopped twice on a pin without an access point
+  (`u_lane_0/ring_pipe[9]/SI`, DRT-1231). The ECO retries such a pin and
+  then moves its cell, which has not yet run to the end.
 - Three mutants survive the top-level bench within the bars of `signoff`.
   Two are equivalent. Inverting one address bit of the bank clear after
   reset (`bin_bank`, `init_addr[5]`) only reorders the 128 clear writes,
@@ -104,7 +142,9 @@ it.
 | `make zone-split` | outline and zone split from the synthesized areas |
 | `make picture` | layout picture of a database |
 
-A full run to the hand-off views takes about two hours on eight threads.
+A full run to the routed database takes about 90 minutes on eight threads,
+half of it in detailed routing, which needs about 28 GB of memory. Two
+routes or a route beside a whole `signoff` run do not fit in 48 GB.
 
 ## Layout of the repository
 
