@@ -127,6 +127,10 @@ Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record``. It comes from run r08, on the routed database before
+its ECO stage.
+
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
 ``r08_routed.rst``.
