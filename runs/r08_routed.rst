@@ -216,6 +216,18 @@ Fixes
   database, and ``scripts/stage_stamps.sh`` now gives kept files dates 10 ms
   apart in their recorded order.
 
+ECO result
+==========
+
+The third ECO run made its edits (six constant-net drivers sized up, eight
+scan output buffers, six delay buffers on ``scan_out[2]``), inserted 192 hold
+buffers and touched 1,532 nets. Its route stopped once more on DRT-1231,
+passed after the cell's wires were removed, and then stayed at 347
+violations for 60 iterations (304 metal spacing, 27 shorts, 12 end-of-line
+keep-out), mostly clock nets against the M1 and M2 rails. The flow's final
+report on it read setup WNS 0 (+1.75 ps). The hand-off views were written
+from it, but it is not clean, so sign-off was not run on it in full.
+
 Not done in this run
 ====================
 

@@ -34,8 +34,9 @@ routing, equivalence and gate-level simulation passed.
 
 Changes made after r08 and not yet in a whole routed run: the ECO stage's
 fixes for constant-net slew, scan output buffers and the `scan_out[2]`
-output hold (its route ran, and was stopped by the machine's memory, see the
-record), the denser power grid (run r09 reached global route with it, with
+output hold (on r08 the ECO ran to the end and the hand-off views were
+written, but its route kept 347 violations, mostly clock nets against the
+rails, so the base database stays the recorded result), the denser power grid (run r09 reached global route with it, with
 no overflow), and the restart dates of `scripts/stage_stamps.sh`.
 
 Closed: the function at the ports against the model (eleven bench runs,
@@ -90,7 +91,9 @@ in `signoff/pending`.
   that it ends on a clk flop would remove the cause.
 - The ECO route stopped twice on a pin without an access point
   (`u_lane_0/ring_pipe[9]/SI`, DRT-1231). The ECO retries such a pin and
-  then moves its cell, which has not yet run to the end.
+  routes again. On r08 the second attempt passed that pin, but the route
+  stopped improving at 347 violations (304 metal spacing, 27 shorts, mostly
+  clock nets with their non-default rule against the M1 and M2 rails).
 - Three mutants survive the top-level bench within the bars of `signoff`.
   Two are equivalent. Inverting one address bit of the bank clear after
   reset (`bin_bank`, `init_addr[5]`) only reorders the 128 clear writes,
