@@ -106,6 +106,10 @@ proc net_signatures {} {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 set before [net_signatures]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 foreach inst $constant_drivers {
@@ -139,8 +143,35 @@ foreach bterm $scan_outputs {
     }
 }
 
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The flow repairs hold with 10 ps of margin on global-route wires. Here the
+# wires are extracted and the route changes only beside the new cells, so
+# 3 ps serves (run r08: 10 ps of margin gave 364 hold buffers for 21 misses).
+repair_timing -setup -hold -hold_margin 3 -verbose
+
+# Only new and resized cells are legalized: every other placed cell is
+# locked meanwhile, so that no register moves and the clock nets keep their
+# wires (run r08: legalizing everything changed 1,532 nets, among them clock
+# nets, whose rerouted wires kept 304 spacing violations against the rails).
+set placement_status [dict create]
+set locked 0
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    dict set placement_status [$inst getName] $status
+    if {$status ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "ECO: $locked unchanged cells locked for legalization"
 detailed_placement
+dict for {name status} $placement_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement -verbose
 
 # The router keeps the old wires of a net whose pins moved, so those wires
@@ -156,6 +187,10 @@ dict for {name pins} [net_signatures] {
     incr touched
 }
 puts "ECO: $touched nets changed by the edits and the repair"
+if {[env_var_equals ECO_STOP_BEFORE_ROUTE 1]} {
+    puts "ECO: stopped before routing (ECO_STOP_BEFORE_ROUTE)"
+    exit
+}
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

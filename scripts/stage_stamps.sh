@@ -11,6 +11,10 @@
 # and records the hash of every stage that has its database.
 set -eu
 
+# The hash covers the dont_use list, so without it no hash is right, and a
+# wrong one would delete every stage.
+: "${DONT_USE_CELLS:?stage_stamps.sh: DONT_USE_CELLS is not set}"
+
 mode=$1
 work=$2
 variant=${3:-base}
@@ -71,10 +75,12 @@ stage_files() {
     done | sort -k1,1n -k2,2 | cut -d' ' -f2-
 }
 
-# Touched files get dates 10 ms apart, ending now, so that no two share a
-# tick and every later stage stays newer than every earlier one.
+# Touched files get dates 10 ms apart from the next whole second on, so
+# that no two share a tick, every later stage stays newer than every earlier
+# one, and all are newer than a checkout made just before. The check then
+# waits until those dates have passed, so that make finds none in the future.
 touch_step=0
-touch_start=$(( $(date +%s) - 2 ))
+touch_start=$(( $(date +%s) + 1 ))
 touch_in_order() {
     for file in "$@"; do
         touch_step=$((touch_step + 1))
@@ -115,3 +121,6 @@ for stage in 1 2 3 4 5 6; do
     esac
 done
 rm -f "$work/stamps/section.txt"
+if [ "$mode" = check ] && [ $touch_step -gt 0 ]; then
+    sleep $(( touch_step / 100 + 2 ))
+fi
