@@ -72,6 +72,112 @@ dict for {inst_name pin_names} $macro_pins {
         [$buffer getName] [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
     incr count
 }
+
+# SPREAD LEAVES
+# Below a clock gate with fewer than about 200 registers the tree builder
+# clusters no sinks, and its lowest H-tree branches drive registers spread
+# over up to 200 um of the strip, or a group far from the branch point
+# (run r09: u_div/block_clk, 73 registers on 8 nets of 104 to 202 um of
+# half-perimeter; run r08 routed: 188 clock pins of that tree and of
+# u_xform/gated_clk at 179 ps of slew at TT, limit 60 ps). The registers of
+# each such net are grouped by place, each group within 20 um in x and y and
+# at most 16 registers, and a group that lies more than 20 um from the
+# driver gets a tree buffer at its centre, so that the long wire carries
+# only buffer inputs.
+proc split_groups {iterms axis span} {
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        lappend keyed [list [expr {$axis eq "x" ? $x : $y}] $iterm]
+    }
+    set groups {}
+    set group {}
+    set start ""
+    foreach entry [lsort -real -index 0 $keyed] {
+        lassign $entry value iterm
+        if {$start ne "" && ($value - $start > $span || [llength $group] >= 16)} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $value
+        }
+        lappend group $iterm
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+set split_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set dbu [$block getDbUnitsPerMicron]
+set split_limit [expr {30 * $dbu}]
+set split_span [expr {20 * $dbu}]
+set split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] - x y
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            lappend xs $x
+            lappend ys $y
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        lappend registers $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$driver eq "" || [llength $registers] == 0} continue
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$hpwl <= $split_limit} continue
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set groups {}
+    foreach column [split_groups $registers x $split_span] {
+        lappend groups {*}[split_groups $column y $split_span]
+    }
+    set buffered 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] - x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {round($sum_x / [llength $group])}]
+        set centre_y [expr {round($sum_y / [llength $group])}]
+        if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $split_span} continue
+        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+        set output [odb::dbNet_create $block clknet_split_$split_count]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation $centre_x $centre_y
+        $buffer setPlacementStatus PLACED
+        incr split_count
+        incr buffered
+    }
+    if {$buffered} {
+        puts [format "Spread leaf %s: %d registers over %.1f um with the driver, %d of %d groups buffered" \
+            [$net getName] [llength $registers] [expr {$hpwl / double($dbu)}] $buffered [llength $groups]]
+        incr split_nets
+    }
+}
+puts "Spread leaves: $split_nets nets split, $split_count buffers"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -163,7 +269,7 @@ proc branch_latencies {} {
 }
 
 # A chain of delay buffers from the net of the first pin, which then drives
-# all the pins instead.
+# all the pins instead. Returns the new buffers, nearest the source first.
 proc insert_delay {iterms count master} {
     set block [ord::get_db_block]
     set net [[lindex $iterms 0] getNet]
@@ -171,6 +277,7 @@ proc insert_delay {iterms count master} {
     foreach iterm $iterms {
         $iterm disconnect
     }
+    set buffers {}
     for {set k 0} {$k < $count} {incr k} {
         set index [incr ::delay_buffer_count]
         set buffer [odb::dbInst_create $block $master clkdelay_$index]
@@ -180,33 +287,66 @@ proc insert_delay {iterms count master} {
         [$buffer findITerm Y] connect $output
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
         set net $output
     }
     foreach iterm $iterms {
         $iterm connect $net
     }
+    return $buffers
 }
 
-# The target is the latest group's mean before any chain goes in, and the
-# later passes make up what the earlier fell short of, each group by its own
-# measured delay per buffer.
+# The last buffer of a chain leaves, and its loads go to its input net.
+proc remove_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# The target is the latest group's mean before any chain goes in. The
+# later passes correct each group by its own measured delay per buffer, and
+# take buffers off a chain that overshot (run r11 trial: with 20 ps assumed
+# for the first pass and 29 ps measured, groups ended up to 126 ps late).
 set ::delay_buffer_count 0
 lassign [branch_latencies] means sinks
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set first_means $means
 set chains [dict create]
-set buffer_delay 20e-12
+set buffer_delay 29e-12
 foreach pass {1 2 3} {
     dict for {key mean} $means {
         set step $buffer_delay
-        if {[dict exists $chains $key] && [dict exists $first_means $key]} {
-            set step [expr {([dict get $means $key] - [dict get $first_means $key]) / [dict get $chains $key]}]
+        set length 0
+        if {[dict exists $chains $key]} {
+            set length [llength [dict get $chains $key]]
+        }
+        if {$length > 0 && [dict exists $first_means $key]} {
+            set step [expr {([dict get $means $key] - [dict get $first_means $key]) / $length}]
         }
         set count [expr {$step > 0 ? int(($target - $mean) / $step + 0.5) : 0}]
+        if {$count < -$length} {
+            set count [expr {-$length}]
+        }
         puts [format "Balance pass %d: %-40s mean %.1f ps, %d buffers" $pass $key [expr {$mean * 1e12}] $count]
         if {$count > 0} {
-            insert_delay [dict get $sinks $key] $count $delay_master
-            dict incr chains $key $count
+            dict lappend chains $key {*}[insert_delay [dict get $sinks $key] $count $delay_master]
+        } elseif {$count < 0} {
+            set buffers [dict get $chains $key]
+            foreach buffer [lrange $buffers end+[expr {$count + 1}] end] {
+                remove_delay $buffer
+            }
+            dict set chains $key [lrange $buffers 0 end+$count]
         }
     }
     estimate_parasitics -placement
@@ -214,12 +354,17 @@ foreach pass {1 2 3} {
 
     # After the first pass the delay per buffer is known for each group with
     # a chain, and their mean serves the groups without one.
-    if {$pass == 1 && [dict size $chains]} {
+    if {$pass == 1} {
         set total 0.0
-        dict for {key count} $chains {
-            set total [expr {$total + ([dict get $means $key] - [dict get $first_means $key]) / $count}]
+        set measured 0
+        dict for {key buffers} $chains {
+            if {[llength $buffers] == 0 || ![dict exists $means $key]} continue
+            set total [expr {$total + ([dict get $means $key] - [dict get $first_means $key]) / [llength $buffers]}]
+            incr measured
         }
-        set buffer_delay [expr {$total / [dict size $chains]}]
+        if {$measured} {
+            set buffer_delay [expr {$total / $measured}]
+        }
         puts [format "Delay per buffer: %.1f ps" [expr {$buffer_delay * 1e12}]]
     }
 }
