@@ -74,19 +74,21 @@ eco: finish
 	    mv $(ECO_STAMP).new $(ECO_STAMP); \
 	fi
 
-# Hand-off views: GDS, LEF abstract, Liberty at each corner (one session a
-# corner), netlist, SPEF and the constraints.
+# Hand-off views: GDS, LEF abstract, Liberty at the slow, typical and fast
+# corners (one session a corner), netlist, SPEF and the constraints. The
+# typical cells are named here, since the flow itself runs at two corners.
 HANDOFF := build/handoff
 
 .PHONY: handoff
 handoff: eco
-	for corner in slow fast; do \
-	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	for corner in slow typ fast; do \
+	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	        run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 	mkdir -p $(HANDOFF)/constraints
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/xcc_engine.gds
 	cp $(ECO_RESULTS)/xcc_engine.lef $(HANDOFF)/xcc_engine.lef
-	cp $(ECO_RESULTS)/xcc_engine_slow.lib $(ECO_RESULTS)/xcc_engine_fast.lib $(HANDOFF)/
+	cp $(ECO_RESULTS)/xcc_engine_slow.lib $(ECO_RESULTS)/xcc_engine_typ.lib $(ECO_RESULTS)/xcc_engine_fast.lib $(HANDOFF)/
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/xcc_engine.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/xcc_engine.spef
 	cp constraints/*.sdc $(HANDOFF)/constraints/
