@@ -579,14 +579,24 @@ The chip's grid budget must add the block's measured drop to its own.
 Clocking
 --------
 
-``clk`` has one tree of RVT buffers for the registers and the 41 clock
-gates. The tree builder balances the gates' branches against the ungated
-registers only coarsely, so after the tree every group of sinks (a gate's
+``clk`` has one tree of RVT buffers (``BUFx12``) for the registers and the
+41 clock gates. Each macro is clocked by a buffer of its own, fed from the
+net ahead of the nearest leaf of the ungated tree, so that it sees the same
+insertion delay as the registers around it. ``pclk`` has a small tree of its
+own.
+
+The tree builder clusters no sinks below a gate with fewer than about 200
+registers, and there its lowest branches can drive registers spread along
+100 to 200 um of the strip. After the tree, every group of registers that
+lies more than 20 um from its leaf driver gets a tree buffer at its centre,
+so that the clock pins see short wires and the slew limit of 60 ps at TT.
+
+The tree builder also balances the gates' branches against the ungated
+registers only coarsely. After the tree, every group of sinks (a gate's
 branch, a leaf buffer's registers, or a macro) that is clocked earlier than
-the latest group gets a chain of ``BUFx2`` ahead of it. Each macro is
-clocked by a buffer of its own, fed from the net ahead of the nearest leaf
-of the ungated tree, so that it sees the same insertion delay as the
-registers around it. ``pclk`` has a small tree of its own.
+the latest group gets a chain of tree buffers ahead of it. Three passes
+correct each chain by its measured delay per buffer, adding or removing
+buffers.
 
 The targets at the slow corner are a skew of at most 60 ps between the
 ``clk`` registers and an insertion delay of at most 650 ps, which the chip's
