@@ -96,10 +96,10 @@ handoff: eco
 # The whole sign-off: every stage from the checkout to the hand-off views,
 # the signoff command on the routed design in both modes at every corner,
 # and the project's own scripts. Both parts always run, and the target fails
-# if either fails.
+# if either fails. The command records its figures in runs/signoff.csv.
 .PHONY: signoff
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
