@@ -70,6 +70,7 @@
       "+test=framing",
       "+test=registers",
       "+test=stream_reset",
+      "+test=divider_reset",
       "+test=apb_reset",
       "+test=random_reset +seed=1",
       "+test=random_reset +seed=2",

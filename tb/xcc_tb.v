@@ -18,6 +18,8 @@ module xcc_tb;
     localparam integer MAX_REPORTS = 100;
     localparam integer MAX_MISMATCH_REPORTS = 16;
     localparam RESTART_CASE = "beamstop_gap";
+    localparam integer DIVIDER_RESET_FIRST = 584;  // cycles after the last beat of far_center
+    localparam integer DIVIDER_RESETS = 24;
 
     // REGISTER MAP
     localparam [11:0] ADDR_ID = 12'h000;
@@ -1363,6 +1365,37 @@ module xcc_tb;
         end
     endtask
 
+    // CORE RESET IN THE DIVIDER
+    // Ring 1's second-pass words of far_center reach the divider about 587
+    // cycles after the last beat. A reset there fills the divider stages,
+    // while they are held in reset, with words that would clamp and set
+    // QUOT_CLAMP if a stage let one out, so the reset is moved through each
+    // cycle of that window.
+    task automatic test_divider_reset;
+        integer delay;
+        begin
+            load_case("far_center");
+
+            for (integer n = 0; n < DIVIDER_RESETS; n = n + 1) begin
+                delay = DIVIDER_RESET_FIRST + n;
+                program_config;
+                start_run($sformatf("divider reset %0d", n));
+                expect_results(0, 0, 100);
+                stream(0, FRAME_BEATS, 100);
+                wait_stream(FRAME_BEATS * 2, "divider reset");
+                repeat (delay) @(posedge clk);
+                pulse_rst(RST_CYCLES);
+                wait_clear("divider reset");
+                apb_check(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF,
+                          $sformatf("divider reset %0d cycles after the last beat", delay));
+            end
+            check_reset_values("after the divider resets");
+
+            // the same frame from clean state
+            run_case(100, 100, "run after divider resets");
+        end
+    endtask
+
     // CORE RESET AGAINST APB
     task automatic test_apb_reset;
         reg [31:0] value;
@@ -1701,6 +1734,8 @@ module xcc_tb;
                 watchdog_cycles = 2800000;
             else if (name == "two_runs" || name == "stream_reset" || name == "apb_reset")
                 watchdog_cycles = 300000;
+            else if (name == "divider_reset")
+                watchdog_cycles = 400000;
             else
                 watchdog_cycles = 150000;
         end
@@ -1803,6 +1838,8 @@ module xcc_tb;
             test_registers;
         else if (test_name == "stream_reset")
             test_stream_reset;
+        else if (test_name == "divider_reset")
+            test_divider_reset;
         else if (test_name == "apb_reset")
             test_apb_reset;
         else if (test_name == "random_reset")
