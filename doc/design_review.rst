@@ -82,6 +82,8 @@ recorded under ``runs/``.
      - moderate
      - The reset leaf is ORed into every clock gate's enable.
      - ``+test=random_reset`` (both resets from random register states);
+       ``+test=divider_reset`` (``rst_n`` in each of 24 cycles while
+       second-pass words reach the divider, ``STATUS`` read after each);
        the four-state simulation from all-X and the gate-level runs from
        random starts are not run yet
    * - DR-8

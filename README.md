@@ -39,8 +39,9 @@ written, but its route kept 347 violations, mostly clock nets against the
 rails, so the base database stays the recorded result), the denser power grid (run r09 reached global route with it, with
 no overflow), and the restart dates of `scripts/stage_stamps.sh`.
 
-Closed: the function at the ports against the model (eleven bench runs,
-coverage 99.7% of lines and 99.5% of branches, mutants 96.7%), the
+Closed: the function at the ports against the model (twelve bench runs,
+coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and
+95% in control logic), the
 throughput targets, placed timing, the floorplan and scan chains, DRC, LVS,
 routing, the Vt mix and the own scan and reset simulations on the routed
 netlist.
@@ -94,17 +95,22 @@ in `signoff/pending`.
   routes again. On r08 the second attempt passed that pin, but the route
   stopped improving at 347 violations (304 metal spacing, 27 shorts, mostly
   clock nets with their non-default rule against the M1 and M2 rails).
-- Three mutants survive the top-level bench within the bars of `signoff`.
-  Two are equivalent. Inverting one address bit of the bank clear after
-  reset (`bin_bank`, `init_addr[5]`) only reorders the 128 clear writes,
-  each still writes zero once, and nothing else writes the buffer during
-  the clear. Losing the reset of `spec_sep`'s `feed_first` differs only in
-  the cycle after the first reset edge, and the pulse it leaves writes one
-  entry of `xform_ctrl`'s tag store, which the first block writes again
-  before any read. The third, the reset value of `corr_div`'s last stage
-  valid, was caught by a reset during a transform until the timing changes
-  of commit 9108557 moved the cycle at which a stale quotient sits there.
-  It is owed a better test.
+- Two mutants survive the top-level bench within the bars of `signoff`,
+  and both are equivalent. Inverting one address bit of the bank clear
+  after reset (`bin_bank`, `init_addr[5]`) only reorders the 128 clear
+  writes, each still writes zero once, and nothing else writes the buffer
+  during the clear. Losing the reset of `spec_sep`'s `feed_first` differs
+  only in the cycle after the first reset edge, and the pulse it leaves
+  writes one entry of `xform_ctrl`'s tag store, which the first block
+  writes again before any read. A third, a reset value of 1 for the valid
+  flag of `corr_div`'s seventh stage (`g_stage[7].valid_q`), survived once
+  the timing changes of commit 9108557 moved the cycle at which a stale
+  quotient sits there. It is now caught by `+test=divider_reset`, which
+  resets the core in each of 24 cycles while ring 1's second-pass words of
+  `far_center` reach the divider. With that reset value, 4 of the 24
+  resets let a clamped quotient out, and `STATUS` reads `QUOT_CLAMP`
+  after the bank clear. The window is a fixed cycle count after the last
+  beat, so a change to the transform schedule can move it away again.
 - The catch of `run_accum`'s power gather reset rests on the running-sum
   memory starting at all ones and on a reset landing on ring 0's power
   words, neither of which the specification defines.
