@@ -199,7 +199,7 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_WORK)/vectors/.done
 OWN_WORK    ?= build/own
 OWN_ODB     ?= $(ECO_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(ECO_RESULTS)/6_final.v
-OWN_SDC     ?= $(ECO_RESULTS)/6_final.sdc
+OWN_SDC     ?= $(ECO_RESULTS)/6_1_fill.sdc
 OWN_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 OWN_CHAINS  ?= $(FLOW_WORK)/reports/asap7/xcc_engine/base/3_3_scan_chains.txt
 OWN_STAGE   ?= routed
