@@ -572,8 +572,8 @@ the supplies, with the block's supply pins on M9. The macros' M4 supply pins
 are joined from the M5 straps. Static drop is at most 3% per rail with 1.2 mW
 per two-port macro and 3 mW for the 256x256, measured from the block's own
 pins. With M5 at 5.4 um and the M7 links at 20 um, run r08 measured 3.57%
-beside the spectrum buffer. The denser M5 and M7 were tried on that routed
-design with the grid alone rebuilt, and gave 1.90% on VDD and 1.61% on VSS.
+beside the spectrum buffer. With the grid above, run r11 measured 1.90% on
+VDD and 1.61% on VSS, at the same buffer.
 The chip's grid budget must add the block's measured drop to its own.
 
 Clocking

@@ -122,15 +122,36 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      -
      - 82,395
      - 347.2 x 89.9
+   * - r10
+     - 113708d (as r09)
+     - as r04
+     - detailed route, stopped after 15 minutes for r11
+     - -1.6 at global route
+     - -0.01 at global route
+     -
+     - 0 (18.5% usage)
+     -
+     - 82,395
+     - 347.2 x 89.9
+   * - r11
+     - f9aeb9d, ECO 67ba950 (frozen RTL)
+     - as r04
+     - routed, ECO, hand-off views, whole sign-off, see r11_routed.rst
+     - -3.9 at global route, -5.7 routed, +5.9 after the ECO (sign-off, SS)
+     - 0 after the ECO
+     - 0 after the ECO (sign-off, every corner)
+     - 0 (18.47% usage)
+     - 0 (router, ECO route and sign-off DRC)
+     - 82,395
+     - 347.2 x 89.9
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``. It comes from run r08, on the routed database before
-its ECO stage.
+``signoff run --record``. It comes from run r11, on the ECO database.
 
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
-``r08_routed.rst``.
+``r08_routed.rst``, ``r11_routed.rst``.

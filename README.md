@@ -9,9 +9,9 @@ sums over a run of frames and streamed out at the end of the run. It is
 hardened once in ASAP7 at 1.125 GHz as one flat macro with ten SRAM macros, and
 the chip places eight copies side by side.
 
-![routed layout](runs/r08_routed.png)
+![routed layout](runs/r11_routed.png)
 
-The picture is the routed database of run r08, one colour per unit: the
+The picture is the ECO database of run r11, one colour per unit: the
 two remap lanes (greens) in the input zone at the west end, the eight bank
 buffers in four columns with their logic in the channels, the FFT (purple)
 and the separation (cyan) around the spectrum buffer, the running-sum macro
@@ -25,53 +25,55 @@ synthesized area. The flow runs from the checkout to GDS, an ECO stage and
 the hand-off views (`make handoff`), and `make signoff` adds the whole
 sign-off run and the project's own scripts.
 
-Run r08 (commit 01e9210) is the first routed design with a whole sign-off
-run in both modes at SS, TT and FF, made on its routed database before the
-ECO stage. Its figures are in `runs/signoff.csv` and
-[runs/r08_routed.rst](runs/r08_routed.rst). It ended `SIGNOFF FAIL` with 23
-checks passed and four failed: slack, clocks, electrical and ir. DRC, LVS,
-routing, equivalence and gate-level simulation passed.
-
-Changes made after r08 and not yet in a whole routed run: the ECO stage's
-fixes for constant-net slew, scan output buffers and the `scan_out[2]`
-output hold (on r08 the ECO ran to the end and the hand-off views were
-written, but its route kept 347 violations, mostly clock nets against the
-rails, so the base database stays the recorded result), the denser power grid (run r09 reached global route with it, with
-no overflow), and the restart dates of `scripts/stage_stamps.sh`.
+Run r11 (scripts of commit f9aeb9d, ECO of commit 67ba950) was routed, taken
+through the ECO stage, given its hand-off views (GDS, LEF, Liberty at slow,
+typical and fast, netlist, SPEF, SDC), and given a whole sign-off run in
+both modes at SS, TT and FF on the ECO database. Every check of that run
+passed in substance: setup, hold and output hold at every corner and mode,
+electrical limits, clock slew and port skew, IR drop, DRC, LVS, routing,
+equivalence, gate-level simulation (24 of 24), crossings, structure, power,
+coverage, mutants and goals. It still ended `SIGNOFF FAIL`, because four
+rows of the pending list that it read had nothing left under them (the
+command fails a stale row). Those rows are gone now, and a whole run with
+the new list has not been made yet. Its figures are in `runs/signoff.csv`
+and [runs/r11_routed.rst](runs/r11_routed.rst).
 
 Closed: the function at the ports against the model (twelve bench runs,
-coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and
-95% in control logic), the
-throughput targets, placed timing, the floorplan and scan chains, DRC, LVS,
-routing, the Vt mix and the own scan and reset simulations on the routed
+coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and 95%
+in control logic), the throughput targets, timing at every corner and mode,
+electrical limits, clock slew, IR drop, DRC, LVS, the floorplan and scan
+chains, the Vt mix and the own scan and reset simulations on the routed
 netlist.
 
-Open: see the table and `signoff/pending`. **The design is not signed off.**
+Open: clock skew (99.7 ps against 60 ps) and insertion delay (667.3 ps
+against 650 ps) from the own clock figures, the cell count against the
+estimate, and a `SIGNOFF PASS` on record. **The design is not signed off.**
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, placed | WNS no worse than -44 ps at placement, ideal clocks | -15.5 ps, TNS -0.03 ns | run r08 (as r07) |
-| Core clock at SS, routed | 889 ps | WNS -19.4 ps, 5 endpoints | run r08, `signoff` |
-| Hold, routed | no miss at any corner | -11.5 ps at FF (21 endpoints); `scan_out[2]` output hold in shift -87.3 ps at SS | run r08, `signoff` |
-| Clock pin slew | 60 ps at TT | 179 ps, 188 pins | run r08, `signoff` |
-| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 98.6 ps and 682.0 ps | run r08, `scripts/clock_figures.tcl` |
-| Port registers (clk, SS) | within 44.5 ps of the mean | 28.6 ps | run r08, `signoff` |
-| Static IR drop | 3% per rail | VDD 3.57%, VSS 3.06%; 1.90% and 1.61% with the grid now in `flow/pdn.tcl` (grid rebuilt alone on r08) | run r08, `signoff` |
-| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.3%, RVT 82.9% | run r08, `scripts/vt_mix.tcl` |
-| Slew and capacitance | Liberty limits | 131 pins over the slew limit on constant nets | run r08, `signoff` |
-| DRC, LVS | clean | clean | run r08, `signoff` |
-| Power | (estimate) | 97.0 mW at TT | run r08, `signoff` |
+| Core clock at SS, routed | 889 ps | WNS +5.9 ps, TNS 0 | run r11 after ECO, `signoff` |
+| Setup at TT and FF, shift mode | no miss | +155.6 / +220.1 ps func, +198.1 ps or better shift | run r11 after ECO, `signoff` |
+| Hold, routed | no miss at any corner | +1.2 ps at FF, +5.2 ps at TT, +8.1 ps at SS; `scan_out[2]` output hold +30.0 ps at FF | run r11 after ECO, `signoff` |
+| Clock pin slew | 60 ps at TT | 34.6 ps | run r11 after ECO, `signoff` |
+| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 99.7 ps and 667.3 ps | run r11 after ECO, `scripts/clock_figures.tcl` |
+| Port registers (clk, SS) | within 44.5 ps of the mean | 13.5 ps | run r11 after ECO, `signoff` |
+| Static IR drop | 3% per rail | VDD 1.90%, VSS 1.61% | run r11 after ECO, `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, RVT 82.9% | run r11 after ECO, `scripts/vt_mix.tcl` |
+| Slew and capacitance | Liberty limits | 0 pins over (worst slew 279 ps of 320 ps) | run r11 after ECO, `signoff` |
+| DRC, LVS | clean | clean | run r11 after ECO, `signoff` |
+| Power | (estimate) | 97.7 mW at TT | run r11 after ECO, `signoff` |
 | Frame intake (workload) | at most 8,600 cycles | 8,251 | bench `+test=workload` |
 | Transform stall | 0 | 0 | bench `+test=workload` |
 | Workload frames | at least 4 | 4 | bench `+test=workload` |
 | Readout cycles | about 1,536 | 1,536 | bench `+test=workload` |
 | Transform of one frame | before the next frame ends | 4,596 cycles | bench `+test=workload` |
-| Cells | about 50,000 (estimate); 100,000 locked | 82,395 at synthesis | run r08 |
+| Cells | about 50,000 (estimate); 100,000 locked | 82,395 at synthesis, 89,731 routed | run r08, run r11 |
 | Bin update latency | at most 5 cycles | 3 edges | unit bench `bin_bank_tb` |
-| Utilization | 54% at floorplan | 54% of synthesized area; 53.8% of free area routed | run r08 |
+| Utilization | 54% at floorplan | 54% of synthesized area; 53.6% of free area routed | run r08, run r11 |
 | Outline | four to one | core 342.85 x 85.59 um, die 347.17 x 89.91 um (31,213 um2) | frozen, `flow/config.mk` |
-| Global route | no overflow | 0 overflow, 17.9% of resources | run r08 |
-| Detailed route | no violation | 0 after seven iterations, 415,011 um of wire | run r08 |
+| Global route | no overflow | 0 overflow, 18.47% of resources | run r11 |
+| Detailed route | no violation | 0 after seven iterations, 0 after the ECO route | run r11 |
 
 Timing figures that involve the SRAM macros are estimates, because their
 Liberty views are typical only. The figures name the run that made them.
@@ -80,21 +82,24 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The clock tree misses its targets on the routed design. Eight leaf nets of
-  the small gated trees (`u_xform`, `u_div`) carry 19 to 21 fF of wire and
-  reach 179 ps of slew at TT against 60 ps, and the branch balance that
-  holds the groups within about 60 ps after the tree ends at 98.6 ps of skew
-  and 682 ps of insertion delay once routed. The likely cause is the sink
-  clustering of those trees, which spreads a leaf over a long wire.
+- The clk registers' arrivals spread over 99.7 ps at SS once routed (567.7
+  to 667.3 ps), against the own targets of 60 ps of skew and 650 ps of
+  insertion delay. The branch balance sets the group means within 32 ps at
+  placement, so most of the spread likely lies inside the groups. Long leaf wires and the
+  spread-leaf buffers at their ends are the likely cause, not yet analysed.
+- The spread-leaf buffers of `u_div/block_clk` sit at the end of wires up
+  to 200 um long (157 ps of input slew at FF), which made a hold path into
+  `u_div/block_map` the worst before the ECO (-25.6 ps at FF). The ECO
+  repairs it with buffers.
 - The chain that the pclk flops close ends on `u_apb.pslverr`, about 250 ps
-  of tree ahead of clk, so its scan output misses output hold in shift mode
-  by 87 ps at SS. The ECO stage adds delay there. Stitching that chain so
-  that it ends on a clk flop would remove the cause.
-- The ECO route stopped twice on a pin without an access point
-  (`u_lane_0/ring_pipe[9]/SI`, DRT-1231). The ECO retries such a pin and
-  routes again. On r08 the second attempt passed that pin, but the route
-  stopped improving at 347 violations (304 metal spacing, 27 shorts, mostly
-  clock nets with their non-default rule against the M1 and M2 rails).
+  of tree ahead of clk. Six delay buffers from the ECO stage give its scan
+  output +30.0 ps of output hold in shift mode at FF. Stitching that chain
+  so that it ends on a clk flop would remove the cause.
+- The ECO route depends on taking the tree's non-default rules off the
+  clock nets before routing, because the router cannot meet double spacing
+  on the finished root wires at the clock gates' M1 pins. The ECO leaves
+  clock nets alone, so a later ECO that moves a clock net would route it
+  with the kit's default spacing.
 - Two mutants survive the top-level bench within the bars of `signoff`,
   and both are equivalent. Inverting one address bit of the bank clear
   after reset (`bin_bank`, `init_addr[5]`) only reorders the 128 clear
@@ -145,14 +150,15 @@ it.
 |---|---|
 | `make place` (also `synth`, `floorplan`, `cts`, `route`, `finish`) | the flow up to that stage in `build/flow`; each stage restarts only when its inputs changed in content |
 | `make eco` | the ECO stage on the routed database, then the final report and GDS of the `eco` variant |
-| `make handoff` | GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and constraints in `build/handoff` |
-| `make signoff` | all of the above from a clean checkout, `signoff run`, and the own scripts |
+| `make handoff` | GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and constraints in `build/handoff` |
+| `make signoff` | all of the above from a clean checkout, `signoff run --record` (writes `runs/signoff.csv`), and the own scripts |
 | `make own-checks`, `make own-negative` | scan shift and four-state netlist simulations, Vt mix, clock figures; and each of them on a planted fault |
 | `make zone-split` | outline and zone split from the synthesized areas |
 | `make picture` | layout picture of a database |
 
 A full run to the routed database takes about 90 minutes on eight threads,
-half of it in detailed routing, which needs about 28 GB of memory. Two
+half of it in detailed routing, which needs about 28 GB of memory. The ECO
+stage takes about 20 minutes and the whole sign-off run about an hour. Two
 routes or a route beside a whole `signoff` run do not fit in 48 GB.
 
 ## Layout of the repository
