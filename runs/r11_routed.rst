@@ -190,3 +190,23 @@ Own scripts on the ECO database (``make own-checks``): scan shift PASS
 (8 chains of 1352 to 1353 flops), four-state reset PASS on the netlist and
 the RTL, Vt mix PASS (RVT 82.9%, LVT 17.0%, SLVT 0.1% of 89,731 cells),
 clock figures FAIL (skew 99.7 ps, insertion 667.3 ps), utilization 53.6%.
+
+Clock spread after the ECO
+==========================
+
+A short look at the clk arrivals at SS on the ECO database (latest arrival
+at each register clock pin, grouped by the clock gate above it) shows where
+the 99.7 ps come from:
+
+.. code-block:: text
+
+   GROUP ungated                    n  1315 min 567.7 mean 614.8 max 637.5 spread 69.8
+   GROUP u_xform/u_gate.u_icg       n   195 min 569.6 mean 604.7 max 650.0 spread 80.3
+   GROUP u_div/u_block_gate.u_icg   n    72 min 584.4 mean 615.5 max 667.3 spread 83.0
+   GROUP u_fft/u_gate.u_icg         n  3599 min 594.2 mean 610.1 max 620.3 spread 26.1
+   LATE  667.3 u_div/block_map[13]/CLK  behind clkbuf_split_9
+
+The large trees hold within 26 ps. The spread is inside the small groups,
+where only some leaves got a spread-leaf buffer, and the balance moves each
+group by its mean. Balancing each leaf of those groups is the next change.
+It has not been tried.

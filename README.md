@@ -84,9 +84,13 @@ in `signoff/pending`.
 
 - The clk registers' arrivals spread over 99.7 ps at SS once routed (567.7
   to 667.3 ps), against the own targets of 60 ps of skew and 650 ps of
-  insertion delay. The branch balance sets the group means within 32 ps at
-  placement, so most of the spread likely lies inside the groups. Long leaf wires and the
-  spread-leaf buffers at their ends are the likely cause, not yet analysed.
+  insertion delay. The spread lies inside groups that the balance moves as
+  one: 83 ps across the registers of `u_div/u_block_gate`, 80 ps across
+  `u_xform/u_gate` and 70 ps in the ungated tree, while the large gated
+  trees stay within 26 ps. In those groups only some leaves got a
+  spread-leaf buffer at the end of a long wire, and the latest registers
+  (`u_div/block_map`, 667 ps) sit behind one of them. Balancing each leaf
+  of such a group, rather than the group's mean, is the next change.
 - The spread-leaf buffers of `u_div/block_clk` sit at the end of wires up
   to 200 um long (157 ps of input slew at FF), which made a hold path into
   `u_div/block_map` the worst before the ECO (-25.6 ps at FF). The ECO
