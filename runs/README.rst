@@ -149,8 +149,12 @@ Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
 tree, which repairs them.
 
+Run r12 was ``make signoff`` from a fresh clone. It repeated r11 up to
+its ECO route and was ended there (see r11_routed.rst).
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``. It comes from run r11, on the ECO database.
+``signoff run --record``. It comes from run r11, on the ECO database, whose
+second whole run ended ``SIGNOFF PASS``.
 
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,

@@ -132,8 +132,17 @@ Sign-off
 
 Each of the four failed only on pending rows with nothing left under them
 ("nothing fails under the pending row ...: remove the row"). Every timing,
-slew, clock and drop item passed. The rows were removed afterwards, and that
-run has not been repeated with the new pending list.
+slew, clock and drop item passed. With those rows removed (commit 6a2917e),
+the same command on the same databases, 36 minutes on six cores, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS xcc_engine: 27 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+Its recorded figures equal those of the first run, and the figures below
+come from it. The lock check was not applicable because the run's folder
+has no locked limits beside it.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +219,15 @@ The large trees hold within 26 ps. The spread is inside the small groups,
 where only some leaves got a spread-leaf buffer, and the balance moves each
 group by its mean. Balancing each leaf of those groups is the next change.
 It has not been tried.
+
+Reproduction (r12)
+==================
+
+``make signoff`` in a fresh clone of commit 7519a41 (later pulled to
+67ba950, which changed no stage input), with an empty home folder and
+eight threads, built a tree database with the same hash as r11's
+(``ff0956c5``). Its global-route database differed in content
+(``abc41fff`` against ``c28cf3ac``), but detailed routing gave the same
+violation count at all seven iterations and the ECO made the same edits
+(same buffer names, 111 nets). A termination signal ended it during the ECO
+route, so it produced no sign-off run.

@@ -28,15 +28,22 @@ sign-off run and the project's own scripts.
 Run r11 (scripts of commit f9aeb9d, ECO of commit 67ba950) was routed, taken
 through the ECO stage, given its hand-off views (GDS, LEF, Liberty at slow,
 typical and fast, netlist, SPEF, SDC), and given a whole sign-off run in
-both modes at SS, TT and FF on the ECO database. Every check of that run
-passed in substance: setup, hold and output hold at every corner and mode,
-electrical limits, clock slew and port skew, IR drop, DRC, LVS, routing,
-equivalence, gate-level simulation (24 of 24), crossings, structure, power,
-coverage, mutants and goals. It still ended `SIGNOFF FAIL`, because four
-rows of the pending list that it read had nothing left under them (the
-command fails a stale row). Those rows are gone now, and a whole run with
-the new list has not been made yet. Its figures are in `runs/signoff.csv`
-and [runs/r11_routed.rst](runs/r11_routed.rst).
+both modes at SS, TT and FF on the ECO database. That run, with the pending
+list of commit 6a2917e, ended `SIGNOFF PASS xcc_engine: 27 passed`. An
+earlier whole run on the same database had passed every check in substance
+but ended `SIGNOFF FAIL`, because four rows of the pending list it read had
+nothing left under them. The figures are in `runs/signoff.csv` and
+[runs/r11_routed.rst](runs/r11_routed.rst).
+
+Two things keep the design from being signed off. The own clock figures
+fail (skew and insertion delay, below), and the pass came from `signoff
+run` on the r11 databases, not from one `make signoff` from a clean
+checkout. Such a run (r12, `make signoff` in a fresh clone with an empty
+home folder) built the same tree database as r11 (equal file hash), routed
+with the same violation count at every iteration and made the same ECO
+edits, though its global-route database differed from r11's in content. A
+termination signal ended it during its ECO route, and there was no time to
+run it again, so it did not reach sign-off.
 
 Closed: the function at the ports against the model (twelve bench runs,
 coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and 95%
@@ -47,7 +54,8 @@ netlist.
 
 Open: clock skew (99.7 ps against 60 ps) and insertion delay (667.3 ps
 against 650 ps) from the own clock figures, the cell count against the
-estimate, and a `SIGNOFF PASS` on record. **The design is not signed off.**
+estimate, and a whole `make signoff` from a clean checkout.
+**The design is not signed off.**
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
