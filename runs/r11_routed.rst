@@ -224,7 +224,7 @@ Reproduction (r12)
 ==================
 
 ``make signoff`` in a fresh clone of commit 7519a41 (later pulled to
-67ba950, which changed no stage input), with an empty home folder and
+67ba950 and 943de46, which changed no stage input), with an empty home folder and
 eight threads, built a tree database with the same hash as r11's
 (``ff0956c5``). Its global-route database differed in content
 (``abc41fff`` against ``c28cf3ac``), but detailed routing gave the same
