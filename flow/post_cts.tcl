@@ -222,6 +222,39 @@ proc clock_branch {iterm} {
     return [list "" $path]
 }
 
+# Latest arrival of each clock at its flop and macro clock pins, in
+# seconds, as a dict of clock, pin and corner. The slow corner's figure is
+# the latest arrival over the loaded corners, since every cell and wire is
+# slower at SS than at FF. Clock gates and lockup latches are not sinks
+# here: the gates are balanced through the registers behind them.
+proc clock_latencies {} {
+    set block [ord::get_db_block]
+    set result [dict create]
+    foreach clock [all_clocks] {
+        set name [get_property $clock name]
+        set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+                set clocks [lmap c [get_property $pin clocks] {get_property $c name}]
+                if {$name in $clocks} {
+                    lappend pins $pin
+                }
+            }
+        }
+        set arrivals [dict create]
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                error "no arrival of $name at [get_full_name $pin] ($arrival)"
+            }
+            dict set arrivals $pin [dict create slow [sta::time_ui_sta $arrival]]
+        }
+        dict set result $name $arrivals
+    }
+    return $result
+}
+
 # Mean slow-corner latency of each group of sinks, and the pins that its
 # delay chain goes ahead of. A group is a clock gate's branch (its gate's
 # clock pin), a macro (the input of its own clock buffer), or the registers
@@ -230,7 +263,7 @@ proc clock_branch {iterm} {
 proc branch_latencies {} {
     set sums [dict create]
     set sinks [dict create]
-    dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {clock pins} [clock_latencies] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
             if {![dict exists $corners slow]} continue
