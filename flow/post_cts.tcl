@@ -84,6 +84,23 @@ dict for {inst_name pin_names} $macro_pins {
 # at most 16 registers, and a group that lies more than 20 um from the
 # driver gets a tree buffer at its centre, so that the long wire carries
 # only buffer inputs.
+# Where the driver is a tree buffer, the group's buffer is its sibling: a
+# copy of the driver, fed from the driver's own input, so that the group's
+# registers sit at the same depth of the tree as the registers left on the
+# driver. A buffer below the driver put one stage more ahead of only some of
+# the registers of a gated branch, which the balance, moving a branch by its
+# mean, could not take out (run r11 routed: 83 ps of spread inside
+# u_div/u_block_gate, the latest registers behind such a buffer). Below a
+# clock gate or an inverter the group's buffer still hangs on the net.
+# A group more than 80 um from the buffer that would feed its sibling lies
+# away from the whole gated tree above it. It is fed from the first buffer
+# below its gate, with a repeater each 60 um, and balanced as a group of
+# its own. (Trials on the r13 placement, SS with placement parasitics: a
+# buffer below the driver, 658 ps mean and 715 ps latest insertion, 96 ps
+# of skew; siblings only, 610, 681 and 95 ps, the late group a sibling
+# 150 um from its feed with 164 ps of input slew; repeaters ahead of every
+# far sibling, 660, 733 and 143 ps; this scheme, 610, 645 and 64 ps. Fed
+# from the gate's own output, the weak gate slowed its whole branch.)
 proc split_groups {iterms axis span} {
     set keyed {}
     foreach iterm $iterms {
@@ -111,12 +128,83 @@ proc split_groups {iterms axis span} {
     return $groups
 }
 
+# Distance from a net's driver to a point, in database units.
+proc net_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] - driver_x driver_y
+            return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+    }
+    return 0
+}
+
+# The output net of the first tree buffer below the clock gate above a
+# tree buffer (the gate itself is too weak for long wires), or "" in the
+# ungated tree.
+proc gate_output {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match {ICG*} [[$driver getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+        if {![string match {BUF*} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set inst $driver
+    }
+}
+
+# A chain of tree buffers from a net towards a point, one each 60 um of
+# the distance from the net's driver. Returns the net at the chain's end.
+proc repeated_feed {net master x y index} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    lassign [$driver getAvgXY] - start_x start_y
+    set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+    set count [expr {int($distance / (60.0 * $dbu))}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set repeater [odb::dbInst_create $block $master clkbuf_split_${index}_rep$k]
+        set output [odb::dbNet_create $block clknet_split_${index}_rep$k]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation [expr {round($start_x + ($x - $start_x) * $fraction)}] \
+            [expr {round($start_y + ($y - $start_y) * $fraction)}]
+        $repeater setPlacementStatus PLACED
+        incr ::split_repeaters
+        set net $output
+    }
+    return $net
+}
+
+set ::split_repeaters 0
+set ::direct_groups {}
+set split_direct 0
 set split_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set dbu [$block getDbUnitsPerMicron]
 set split_limit [expr {30 * $dbu}]
 set split_span [expr {20 * $dbu}]
+set direct_limit [expr {80 * $dbu}]
 set split_count 0
 set split_nets 0
+set split_siblings 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -141,6 +229,13 @@ foreach net [$block getNets] {
     set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$hpwl <= $split_limit} continue
     lassign [$driver getAvgXY] - driver_x driver_y
+    set driver_inst [$driver getInst]
+    set sibling_master ""
+    set sibling_feed ""
+    if {[string match {BUF*} [[$driver_inst getMaster] getName]]} {
+        set sibling_master [$driver_inst getMaster]
+        set sibling_feed [[$driver_inst findITerm A] getNet]
+    }
     set groups {}
     foreach column [split_groups $registers x $split_span] {
         lappend groups {*}[split_groups $column y $split_span]
@@ -157,10 +252,27 @@ foreach net [$block getNets] {
         set centre_x [expr {round($sum_x / [llength $group])}]
         set centre_y [expr {round($sum_y / [llength $group])}]
         if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $split_span} continue
-        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+        set gate_net ""
+        if {$sibling_master ne ""} {
+            set gate_net [gate_output $driver_inst]
+        }
+        set feed_far [expr {$sibling_feed ne "" && [net_distance $sibling_feed $centre_x $centre_y] > $direct_limit}]
+        if {$feed_far && $gate_net ne ""} {
+            set feed [repeated_feed $gate_net $split_master $centre_x $centre_y $split_count]
+            set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+            [$buffer findITerm A] connect $feed
+            lappend ::direct_groups [$buffer getName]
+            incr split_direct
+        } elseif {$sibling_master ne ""} {
+            set buffer [odb::dbInst_create $block $sibling_master clkbuf_split_$split_count]
+            [$buffer findITerm A] connect $sibling_feed
+            incr split_siblings
+        } else {
+            set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+            [$buffer findITerm A] connect $net
+        }
         set output [odb::dbNet_create $block clknet_split_$split_count]
         $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         foreach iterm $group {
             $iterm disconnect
@@ -177,7 +289,7 @@ foreach net [$block getNets] {
         incr split_nets
     }
 }
-puts "Spread leaves: $split_nets nets split, $split_count buffers"
+puts "Spread leaves: $split_nets nets split, $split_count buffers, $split_siblings of them siblings of their driver, $split_direct fed from their gate through $::split_repeaters repeaters"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -269,7 +381,16 @@ proc branch_latencies {} {
             if {![dict exists $corners slow]} continue
             set iterm [sta::sta_to_db_pin $pin]
             lassign [clock_branch $iterm] gate path
-            if {$gate ne ""} {
+            set direct ""
+            foreach buffer $path {
+                if {[$buffer getName] in $::direct_groups} {
+                    set direct $buffer
+                }
+            }
+            if {$direct ne ""} {
+                set key [$direct getName]
+                dict lappend sinks $key $iterm
+            } elseif {$gate ne ""} {
                 set key [$gate getName]
                 dict set sinks $key [list [$gate findITerm CLK]]
             } else {
@@ -367,7 +488,7 @@ foreach pass {1 2 3} {
         if {$length > 0 && [dict exists $first_means $key]} {
             set step [expr {([dict get $means $key] - [dict get $first_means $key]) / $length}]
         }
-        set count [expr {$step > 0 ? int(($target - $mean) / $step + 0.5) : 0}]
+        set count [expr {$step > 0 ? round(($target - $mean) / $step) : 0}]
         if {$count < -$length} {
             set count [expr {-$length}]
         }

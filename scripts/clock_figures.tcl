@@ -76,6 +76,57 @@ proc pin_arrivals {pins} {
     return $arrivals
 }
 
+# Spread by clock gate: the registers of each gated branch and of the
+# ungated tree, with the latest register and the buffer that drives it.
+# These lines explain the skew figure and carry no verdict.
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ungated
+        }
+        if {[string match {ICG*} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ungated
+        }
+        set net [$input getNet]
+    }
+    return ungated
+}
+
+proc report_groups {pins arrivals} {
+    set groups [dict create]
+    foreach pin $pins arrival $arrivals {
+        dict lappend groups [gate_above [sta::sta_to_db_pin $pin]] [list $arrival $pin]
+    }
+    dict for {group entries} $groups {
+        set values [lmap entry $entries {lindex $entry 0}]
+        set latest [lindex [lsort -real -index 0 $entries] end]
+        set latest_iterm [sta::sta_to_db_pin [lindex $latest 1]]
+        set driver "-"
+        foreach term [[$latest_iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [[$term getInst] getName]
+            }
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "GROUP %-40s n %5d min %6.1f mean %6.1f max %6.1f spread %5.1f latest %s behind %s" \
+            $group [llength $values] $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high \
+            [expr {$high - $low}] [get_full_name [lindex $latest 1]] $driver]
+    }
+}
+
 set macro_pins [dict create clk {} pclk {}]
 set macro_names [dict create]
 foreach inst [$block getInsts] {
@@ -110,6 +161,9 @@ foreach clock {clk pclk} {
     } message]} {
         lappend failures "$clock: $message"
         continue
+    }
+    if {$clock eq "clk"} {
+        report_groups $register_pins $register_arrivals
     }
     set insertion_min [tcl::mathfunc::min {*}$all_arrivals]
     set insertion_max [tcl::mathfunc::max {*}$all_arrivals]
