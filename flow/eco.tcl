@@ -144,9 +144,14 @@ foreach bterm $scan_outputs {
 }
 
 # The flow repairs hold with 10 ps of margin on global-route wires. Here the
-# wires are extracted and the route changes only beside the new cells, so
-# 3 ps serves (run r08: 10 ps of margin gave 364 hold buffers for 21 misses).
-repair_timing -setup -hold -hold_margin 3 -verbose
+# wires are extracted and the route changes only beside the new cells, so a
+# few ps serve (run r08: 10 ps of margin gave 364 hold buffers for 21
+# misses). Run r13, with 3 ps of hold margin and none for setup, left
+# sign-off one setup miss of 0.1 ps at SS (u_accum/u_sums.u_ram to
+# u_accum/write_data[243], read again on the ECO's own route) and one hold
+# miss of 0.55 ps at FF on the input s_axis_tdata[31], which r11 passed by
+# only 1.2 ps: 3 ps of setup and 6 ps of hold margin take both in.
+repair_timing -setup -hold -setup_margin 3 -hold_margin 6 -verbose
 
 # Only new and resized cells are legalized: every other placed cell is
 # locked meanwhile, so that no register moves and the clock nets keep their
