@@ -590,10 +590,16 @@ registers, and there its lowest branches can drive registers spread along
 100 to 200 um of the strip. After the tree, every group of registers that
 lies more than 20 um from its leaf driver gets a tree buffer at its centre,
 so that the clock pins see short wires and the slew limit of 60 ps at TT.
+That buffer is a sibling of the leaf driver, fed from the driver's own
+input, so that the group keeps the depth of the registers left on the
+driver. A group more than 80 um from that input's driver is fed from the
+first buffer below its clock gate, with a tree buffer every 60 um on the
+way, and is balanced as a group of its own.
 
 The tree builder also balances the gates' branches against the ungated
 registers only coarsely. After the tree, every group of sinks (a gate's
-branch, a leaf buffer's registers, or a macro) that is clocked earlier than
+branch, a leaf buffer's registers, a far group fed from below its gate, or
+a macro) that is clocked earlier than
 the latest group gets a chain of tree buffers ahead of it. Three passes
 correct each chain by its measured delay per buffer, adding or removing
 buffers.
