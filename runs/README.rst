@@ -144,6 +144,28 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router, ECO route and sign-off DRC)
      - 82,395
      - 347.2 x 89.9
+   * - r13
+     - 091a4b1, tree script 9c5c713 (frozen RTL)
+     - as r04
+     - ``make signoff`` from a fresh clone: routed, ECO, hand-off, whole sign-off, own scripts (r13_r14_clock.rst)
+     - -0.1 after the ECO (sign-off, SS)
+     - -0.0001 after the ECO
+     - 1 at FF after the ECO (-0.55 ps, sign-off)
+     - 0 (18.50% usage)
+     - 0 (router, ECO route and sign-off DRC)
+     - 82,395
+     - 347.2 x 89.9
+   * - r14
+     - 6b149d7, ECO f7c2150
+     - as r04 (r13's placement)
+     - routed, ECO (router's count 237 after its route), hand-off, whole sign-off, own scripts (r13_r14_clock.rst)
+     - -2.8 routed (flow's final report), +4.6 after the ECO (sign-off, SS)
+     - 0 after the ECO
+     - 0 after the ECO (sign-off, every corner)
+     - 0 (18.40% usage)
+     - 0 routed; 237 by the router's count after the ECO route, 0 in sign-off's routing and DRC checks
+     - 82,395
+     - 347.2 x 89.9
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -153,9 +175,12 @@ Run r12 was ``make signoff`` from a fresh clone. It repeated r11 up to
 its ECO route and was ended there (see r11_routed.rst).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``. It comes from run r11, on the ECO database, whose
-second whole run ended ``SIGNOFF PASS``.
+``signoff run --record`` within ``make signoff``. It comes from run r14, on
+its ECO database, which ended ``SIGNOFF FAIL`` on one slew. Run r11's
+second whole run, which ended ``SIGNOFF PASS``, is in r11_routed.rst.
+
+Run r13 was the first complete ``make signoff`` from a fresh clone.
 
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
-``r08_routed.rst``, ``r11_routed.rst``.
+``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``.

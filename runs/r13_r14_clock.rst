@@ -188,3 +188,39 @@ The violations lie on signal nets (``u_regs/net12220`` in 25 of them,
 not been found: the router's later iterations took 0 s each and did not
 rip them up. The ECO script lets a route that ends with violations go on to
 fill and the hand-off, so sign-off sees them.
+
+Sign-off of r14
+---------------
+
+The whole ``signoff run --record`` on r14's ECO database (the ``make
+signoff`` of r14, 190 minutes in all with the 17 minutes of holding) ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 262 s
+   FAIL  electrical   11 of 13 items passed, 252 s
+         fail slew/func/SS: 1 pins over; worst output844/Y 0.3707 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst output844/Y 0.3707 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 944 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   SIGNOFF FAIL xcc_engine (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv`` and the run's report): setup +4.6 ps at SS,
++139.2 ps at TT and +197.3 ps at FF in func, +240.1 ps or better in
+shift; hold +6.4, +7.8 and +6.0 ps; clock pin slew 32.9 ps; IR drop
+1.89%; 96.4 mW at TT; 413,208 um of wire; sign-off's router violation
+count 0, DRC 0. The ECO's margins closed both slack misses of r13.
+
+``output844`` is the APB output buffer of ``prdata[19]``. It stands at
+x = 177 um in r13 and r14 alike, about 170 um from its pin on the east
+edge, so the pin's slew follows how that one wire is routed: it passed in
+r13 and r11 and was 371 ps in r14. The ECO stage repairs no slew; that,
+or a port buffer placed by its pin, is the next change.
+
+Own scripts on the ECO database: scan shift PASS (8 chains of 1352 to
+1353 flops), reset unknowns PASS on the netlist and the RTL, Vt mix PASS
+(SLVT 0.2%, RVT 82.8%), clock figures FAIL on skew alone (65.9 ps, limit
+60 ps; insertion 611.4 ps, limit 650 ps), utilization 53.4%.
+
+Picture of the ECO database: ``r14_routed.png``.

@@ -25,52 +25,59 @@ synthesized area. The flow runs from the checkout to GDS, an ECO stage and
 the hand-off views (`make handoff`), and `make signoff` adds the whole
 sign-off run and the project's own scripts.
 
-Run r11 (scripts of commit f9aeb9d, ECO of commit 67ba950) was routed, taken
-through the ECO stage, given its hand-off views (GDS, LEF, Liberty at slow,
-typical and fast, netlist, SPEF, SDC), and given a whole sign-off run in
-both modes at SS, TT and FF on the ECO database. That run, with the pending
-list of commit 6a2917e, ended `SIGNOFF PASS xcc_engine: 27 passed`. An
-earlier whole run on the same database had passed every check in substance
-but ended `SIGNOFF FAIL`, because four rows of the pending list it read had
-nothing left under them. The figures are in `runs/signoff.csv` and
-[runs/r11_routed.rst](runs/r11_routed.rst).
+Run r11 (scripts of commit f9aeb9d, ECO of commit 67ba950) is the best
+routed database so far. It was routed, taken through the ECO stage, given
+its hand-off views (GDS, LEF, Liberty at slow, typical and fast, netlist,
+SPEF, SDC), and given a whole sign-off run in both modes at SS, TT and FF.
+That run, with the pending list of commit 6a2917e, ended `SIGNOFF PASS
+xcc_engine: 27 passed` (figures in [runs/r11_routed.rst](runs/r11_routed.rst)).
+`runs/signoff.csv` now holds the recorded figures of run r14.
 
-Two things keep the design from being signed off. The own clock figures
-fail (skew and insertion delay, below), and the pass came from `signoff
-run` on the r11 databases, not from one `make signoff` from a clean
-checkout. Such a run (r12, `make signoff` in a fresh clone with an empty
-home folder) built the same tree database as r11 (equal file hash), routed
-with the same violation count at every iteration and made the same ECO
-edits, though its global-route database differed from r11's in content. A
-termination signal ended it during its ECO route, and there was no time to
-run it again, so it did not reach sign-off.
+Run r13 was `make signoff` in a fresh clone with an empty build folder and
+an empty home folder, on a newly set-up machine (scripts of commit
+9c5c713). It ran every stage from synthesis to the hand-off views, the
+whole sign-off run and the own scripts in 199 minutes, and ended `SIGNOFF
+FAIL` on `slack` alone: one setup path at SS missed by 0.1 ps and one input
+hold path at FF by 0.55 ps, both left by the ECO stage. Every other check
+passed. Run r14 (commits 6b149d7 and f7c2150) took r13's placement through
+a new leaf feed of the clock tree, which brought the routed clk skew from
+88.1 to 65.9 ps and the latest insertion delay from 656.8 to 611.4 ps, and
+through the ECO stage with wider repair margins, which closed every slack
+(setup +4.6 ps at SS, hold +6.0 ps at FF). Its whole sign-off run ended
+`SIGNOFF FAIL` on `electrical` alone: the APB output buffer `output844`
+drives `prdata[19]` over 170 um with 371 ps of slew at SS (limit 320 ps).
+The router's own count after the ECO route was 237 violations, while
+sign-off's routing, DRC and LVS checks passed.
+Both are in [runs/r13_r14_clock.rst](runs/r13_r14_clock.rst).
 
 Closed: the function at the ports against the model (twelve bench runs,
 coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and 95%
-in control logic), the throughput targets, timing at every corner and mode,
-electrical limits, clock slew, IR drop, DRC, LVS, the floorplan and scan
-chains, the Vt mix and the own scan and reset simulations on the routed
-netlist.
+in control logic), the throughput targets, timing at every corner and mode
+(r11), electrical limits, clock slew, IR drop, DRC, LVS, the floorplan and
+scan chains, the Vt mix and the own scan and reset simulations on the
+routed netlist, the clock insertion delay (r14).
 
-Open: clock skew (99.7 ps against 60 ps) and insertion delay (667.3 ps
-against 650 ps) from the own clock figures, the cell count against the
-estimate, and a whole `make signoff` from a clean checkout.
+Open: the slew of `prdata[19]` (r14), clock skew (65.9 ps against 60 ps,
+r14), the router's 237 violations after r14's ECO route, which sign-off's
+checks did not find, a `make signoff` run from a clean checkout that ends
+`SIGNOFF PASS` (r13 missed by 0.1 and 0.55 ps of slack, r14 by one slew),
+and the cell count against the estimate.
 **The design is not signed off.**
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, placed | WNS no worse than -44 ps at placement, ideal clocks | -15.5 ps, TNS -0.03 ns | run r08 (as r07) |
-| Core clock at SS, routed | 889 ps | WNS +5.9 ps, TNS 0 | run r11 after ECO, `signoff` |
-| Setup at TT and FF, shift mode | no miss | +155.6 / +220.1 ps func, +198.1 ps or better shift | run r11 after ECO, `signoff` |
-| Hold, routed | no miss at any corner | +1.2 ps at FF, +5.2 ps at TT, +8.1 ps at SS; `scan_out[2]` output hold +30.0 ps at FF | run r11 after ECO, `signoff` |
-| Clock pin slew | 60 ps at TT | 34.6 ps | run r11 after ECO, `signoff` |
-| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 99.7 ps and 667.3 ps | run r11 after ECO, `scripts/clock_figures.tcl` |
+| Core clock at SS, routed | 889 ps | WNS +4.6 ps, TNS 0 (r11: +5.9 ps) | run r14 after ECO, `signoff` |
+| Setup at TT and FF, shift mode | no miss | +139.2 / +197.3 ps func, +240.1 ps or better shift | run r14 after ECO, `signoff` |
+| Hold, routed | no miss at any corner | +6.0 ps at FF, +7.8 ps at TT, +6.4 ps at SS | run r14 after ECO, `signoff` |
+| Clock pin slew | 60 ps at TT | 32.9 ps | run r14 after ECO, `signoff` |
+| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 65.9 ps and 611.4 ps (r11 after ECO: 99.7 and 667.3 ps) | run r14 after ECO, `scripts/clock_figures.tcl` |
 | Port registers (clk, SS) | within 44.5 ps of the mean | 13.5 ps | run r11 after ECO, `signoff` |
-| Static IR drop | 3% per rail | VDD 1.90%, VSS 1.61% | run r11 after ECO, `signoff` |
-| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, RVT 82.9% | run r11 after ECO, `scripts/vt_mix.tcl` |
-| Slew and capacitance | Liberty limits | 0 pins over (worst slew 279 ps of 320 ps) | run r11 after ECO, `signoff` |
-| DRC, LVS | clean | clean | run r11 after ECO, `signoff` |
-| Power | (estimate) | 97.7 mW at TT | run r11 after ECO, `signoff` |
+| Static IR drop | 3% per rail | 1.89% (r11: VDD 1.90%, VSS 1.61%) | run r14 after ECO, `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.2%, RVT 82.8% | run r14 after ECO, `scripts/vt_mix.tcl` |
+| Slew and capacitance | Liberty limits | 1 pin over: `output844/Y` 371 ps of 320 ps at SS (r11: 0 over) | run r14 after ECO, `signoff` |
+| DRC, LVS | clean | clean | run r14 after ECO, `signoff` |
+| Power | (estimate) | 96.4 mW at TT | run r14 after ECO, `signoff` |
 | Frame intake (workload) | at most 8,600 cycles | 8,251 | bench `+test=workload` |
 | Transform stall | 0 | 0 | bench `+test=workload` |
 | Workload frames | at least 4 | 4 | bench `+test=workload` |
@@ -80,8 +87,8 @@ estimate, and a whole `make signoff` from a clean checkout.
 | Bin update latency | at most 5 cycles | 3 edges | unit bench `bin_bank_tb` |
 | Utilization | 54% at floorplan | 54% of synthesized area; 53.6% of free area routed | run r08, run r11 |
 | Outline | four to one | core 342.85 x 85.59 um, die 347.17 x 89.91 um (31,213 um2) | frozen, `flow/config.mk` |
-| Global route | no overflow | 0 overflow, 18.47% of resources | run r11 |
-| Detailed route | no violation | 0 after seven iterations, 0 after the ECO route | run r11 |
+| Global route | no overflow | 0 overflow, 18.40% of resources | run r14 |
+| Detailed route | no violation | 0 after seven iterations; after the ECO route 237 by the router's count, 0 in `signoff` routing and DRC | run r14 |
 
 Timing figures that involve the SRAM macros are estimates, because their
 Liberty views are typical only. The figures name the run that made them.
@@ -90,19 +97,26 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The clk registers' arrivals spread over 99.7 ps at SS once routed (567.7
-  to 667.3 ps), against the own targets of 60 ps of skew and 650 ps of
-  insertion delay. The spread lies inside groups that the balance moves as
-  one: 83 ps across the registers of `u_div/u_block_gate`, 80 ps across
-  `u_xform/u_gate` and 70 ps in the ungated tree, while the large gated
-  trees stay within 26 ps. In those groups only some leaves got a
-  spread-leaf buffer at the end of a long wire, and the latest registers
-  (`u_div/block_map`, 667 ps) sit behind one of them. Balancing each leaf
-  of such a group, rather than the group's mean, is the next change.
-- The spread-leaf buffers of `u_div/block_clk` sit at the end of wires up
-  to 200 um long (157 ps of input slew at FF), which made a hold path into
-  `u_div/block_map` the worst before the ECO (-25.6 ps at FF). The ECO
-  repairs it with buffers.
+- The clk registers' arrivals spread over 65.9 ps at SS in r14 (545.5 to
+  611.4 ps), against the own target of 60 ps. The rest lies inside groups
+  that the balance moves as one: 61.9 ps across `u_xform/u_gate`, 52.6 ps
+  in the ungated tree and 48.9 ps across `u_div/u_block_gate`, while the
+  large gated trees stay within 26 ps. A leaf balance inside each gated
+  branch was tried and dropped (it chased the branch's latest leaf).
+- The ECO stage does not yet close in one pass. In r13 its repair, with no
+  setup and 3 ps of hold margin, left two misses under 1 ps after its own
+  route; in r14, with 3 and 6 ps, it closed timing with 73 hold buffers,
+  but its route kept 237 violations by the router's count through all 64
+  iterations, for a cause not yet found. Sign-off's routing, DRC and LVS
+  checks passed on that database. The ECO script does not stop on the
+  router's count.
+- The APB output buffer `output844` stands about 170 um from its pin
+  `prdata[19]`, as in every run on this placement. Its slew passed in r13
+  and r11, and was 371 ps at SS in r14 (limit 320 ps). The ECO stage
+  repairs no slew.
+- Far leaf groups are fed through repeaters along wires of up to 150 um
+  (19 groups, 23 repeaters in r14), placed on a straight line and then
+  legalized.
 - The chain that the pclk flops close ends on `u_apb.pslverr`, about 250 ps
   of tree ahead of clk. Six delay buffers from the ECO stage give its scan
   output +30.0 ps of output hold in shift mode at FF. Stitching that chain
@@ -168,10 +182,11 @@ it.
 | `make zone-split` | outline and zone split from the synthesized areas |
 | `make picture` | layout picture of a database |
 
-A full run to the routed database takes about 90 minutes on eight threads,
-half of it in detailed routing, which needs about 28 GB of memory. The ECO
-stage takes about 20 minutes and the whole sign-off run about an hour. Two
-routes or a route beside a whole `signoff` run do not fit in 48 GB.
+`make signoff` from a fresh clone took 199 minutes on eight threads in run
+r13: about 110 minutes to the routed database, an hour of it in detailed
+routing, which needs about 29 GB of memory, then 30 minutes of ECO, and
+about 40 minutes of sign-off and own scripts. Two routes do not fit in
+48 GB.
 
 ## Layout of the repository
 
