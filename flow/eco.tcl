@@ -87,8 +87,61 @@ proc electrical_violations {} {
 set electrical [electrical_violations]
 puts "ECO: $electrical slew and capacitance violations before repair"
 
+# CLOCK SKEW
+# The tree is balanced on placement estimates. On the routed wires of run
+# r16 the clk flops spread 66.6 ps at SS against the specification's 60 ps:
+# four leaf buffers east of the running-sum macro (42 flops of u_xform)
+# came in at 497.9 to 508.4 ps, 12 ps and more before every other leaf,
+# while the latest flop stood at 564.5 ps. Each leaf whose earliest flop
+# lies more than ECO_CLOCK_WINDOW ps (default 50) before the latest flop of
+# clk gets BUFx12 LVT stages ahead of its flops' clock pins, about 24 ps a
+# stage at SS, as many as bring it inside the window without making it the
+# latest. Repair below then sees the new clock arrivals.
+set clock_window [expr {[env_var_exists_and_non_empty ECO_CLOCK_WINDOW] ? $::env(ECO_CLOCK_WINDOW) : 50.0}]
+set clock_stage 24.0
+set leaf_pins [dict create]
+set leaf_arrivals [dict create]
+set clk_latest -1e9
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "ECO: no clock arrival at [get_full_name $pin] ($arrival)"
+    }
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [[$term getInst] getName]
+        }
+    }
+    if {$driver eq ""} {
+        error "ECO: no driver on the clock net of [get_full_name $pin]"
+    }
+    dict lappend leaf_pins $driver $pin
+    dict lappend leaf_arrivals $driver $arrival
+    set clk_latest [expr {max($clk_latest, $arrival)}]
+}
+set clock_early {}
+dict for {driver arrivals} $leaf_arrivals {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    if {$low >= $clk_latest - $clock_window} continue
+    set stages [expr {int(ceil(($clk_latest - $clock_window - $low) / $clock_stage))}]
+    while {$stages > 0 && $high + $stages * $clock_stage > $clk_latest - 2.0} {
+        incr stages -1
+    }
+    puts [format "ECO: clock leaf %s, %d flops at %.1f to %.1f ps against the latest %.1f ps, %d delay stages" \
+        $driver [llength $arrivals] $low $high $clk_latest $stages]
+    if {$stages > 0} {
+        lappend clock_early [list $driver $stages]
+    }
+}
+puts "ECO: [llength $clock_early] clock leaves to delay"
+
 # NOTHING TO FIX
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $constant_drivers] == 0 && [llength $scan_outputs] == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $constant_drivers] == 0 && [llength $scan_outputs] == 0
+    && [llength $clock_early] == 0} {
     puts "ECO: no violation at either corner, database passed on unchanged"
     set stream [open $::env(LOG_DIR)/5_2_route.log]
     set route_log [read $stream]
@@ -147,6 +200,21 @@ foreach bterm $scan_outputs {
         -buffer_name scan_out_buffer_$chain]]
     puts "ECO: $buffer drives [$bterm getName]"
 }
+
+set clock_index 0
+foreach entry $clock_early {
+    lassign $entry driver stages
+    set pins [dict get $leaf_pins $driver]
+    lassign [[$block findInst $driver] getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [get_full_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_clkdelay_$clock_index -net_name eco_clknet_$clock_index]]
+        [[[$block findInst $buffer] findITerm Y] getNet] setSigType CLOCK
+        incr clock_index
+    }
+}
+puts "ECO: $clock_index clock delay stages"
 
 # The flow repairs hold with 10 ps of margin on global-route wires. Here the
 # wires are extracted and the route changes only beside the new cells, so a
