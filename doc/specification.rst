@@ -715,6 +715,13 @@ buffers. The far groups fed from below a gate move with that gate's chain,
 so they are balanced in two further passes once the gates' chains are
 fixed.
 
+That balance rests on placement estimates of the wires. After routing, the
+ECO stage reads the clock arrivals at SS on the extracted wires and gives
+every leaf buffer whose earliest ``clk`` register lies more than 50 ps
+before the latest one a tree buffer (BUFx12, LVT, about 24 ps) ahead of its
+registers' clock pins, as long as the leaf does not become the latest. Its
+timing repair then runs on the new arrivals.
+
 The targets at the slow corner are a skew of at most 60 ps between the
 ``clk`` registers and an insertion delay of at most 650 ps, which the chip's
 tree has to match. Registers on port paths must lie within 30 ps of the

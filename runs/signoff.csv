@@ -5,17 +5,17 @@ xcc_engine,bench_readout_cycles,1536
 xcc_engine,bench_transform_stall_cycles,0
 xcc_engine,bench_workload_frames,4
 xcc_engine,bench_xform_cycles,4596
-xcc_engine,cell_area_um2,12324.4
+xcc_engine,cell_area_um2,12152.2
 xcc_engine,core_area_um2,29344.2
 xcc_engine,die_area_um2,30051.4
 xcc_engine,die_aspect,4.00062
-xcc_engine,excepted_endpoints,346
-xcc_engine,exceptions,20
-xcc_engine,hold_slack_ns,-0.09553
+xcc_engine,excepted_endpoints,348
+xcc_engine,exceptions,22
+xcc_engine,hold_slack_ns,0.005703
 xcc_engine,max_delays_ns,0.889
 xcc_engine,period_ns,0.889
-xcc_engine,power_mw,97.5849
-xcc_engine,setup_slack_ns,0.004533
+xcc_engine,power_mw,97.4523
+xcc_engine,setup_slack_ns,0.00365
 xcc_engine,synth_cells,82385
-xcc_engine,timed_endpoints,45318
-xcc_engine,wire_length_um,415488
+xcc_engine,timed_endpoints,45320
+xcc_engine,wire_length_um,411489

@@ -87,3 +87,22 @@ reason = "an access starts on psel alone and completes on pready, so the access 
 what = "unread_input"
 names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]"]
 reason = "a pixel holds a 12-bit count and a bad-pixel flag in bit 15, and bits 14:12 are reserved"
+
+# COMMITTED VIEWS
+# The LEF abstract and the Liberty views at SS, TT and FF, as make views
+# copies them from make handoff, held equal to the ones just rebuilt.
+[[rebuilt]]
+committed = "views/xcc_engine.lef"
+built = "build/handoff/xcc_engine.lef"
+
+[[rebuilt]]
+committed = "views/xcc_engine_slow.lib"
+built = "build/handoff/xcc_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/xcc_engine_typ.lib"
+built = "build/handoff/xcc_engine_typ.lib"
+
+[[rebuilt]]
+committed = "views/xcc_engine_fast.lib"
+built = "build/handoff/xcc_engine_fast.lib"
