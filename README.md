@@ -20,92 +20,57 @@ accumulator east of it, beside the result and APB pins.
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen (commit 9108557). The
-flow runs from the checkout to GDS, an ECO stage and the hand-off views
-(`make handoff`), and `make signoff` adds the whole sign-off run and the
-project's own scripts.
+**Run r17 ended `SIGNOFF PASS` with every own script passing.** r17 was
+`make signoff` from a fresh clone of commit 543275c with an empty build
+folder and an empty home folder, on eight threads; its ECO stage ran the
+script of commit 19cf562 (clock leaf balance), pulled in before the ECO
+began. Stages 1 to 6 have no input from that commit, so a clean checkout of
+19cf562 rebuilds the same database. The views committed under `views/`
+are r17's (commit 9cb2822) and pass sign-off's `rebuilt` check.
 
-The die is now four times as long as tall: 346.734 x 86.670 um (4.0006 to
-1, 30,051 um2), with the frozen core unchanged and a margin of 0.54 um on
-the long edges.
+Run r16, continued from its stamped stages with the same ECO script, gave
+the same recorded figures (`runs/signoff.csv`) and byte-identical views;
+the table's figures come from the sign-off report of that continued run
+and from r17's own logs, as named. Before the clock leaf balance, r16's
+first ECO passed sign-off but missed the own clock skew target: 66.6 ps at
+SS, from four u_xform leaves 12 ps and more before every other leaf on the
+routed wires. The ECO now delays every clk leaf more than 50 ps before the
+latest flop by one LVT buffer (54 leaves), which gave 49.6 ps.
 
-Run r15 was `make signoff` from a fresh clone with an empty build folder
-and an empty home folder, on eight threads, at commit c85a264 (its ECO
-stage at a979605 with e969791). Every sign-off group but two passed, and it
-ended `SIGNOFF FAIL`:
+`signoff run signoff/xcc_engine.toml --release` was started on r17's build
+folder; its verdict is recorded in the release section below when it has
+ended. Release 1.0 is commit 9cb2822 plus the documents that follow it.
 
-- `slack`: the scan output of the chain that the pclk flops closed missed
-  its output hold in shift mode by 95.5 ps at SS (`u_apb.pslverr` to
-  `scan_out[1]`). Every func-mode slack passed at SS, TT and FF.
-- `electrical`: only the pending row of r14's `prdata[19]` slew, which had
-  nothing under it any more (the port buffers now stand beside their pins),
-  and which is gone.
-
-Its own clock figures missed both targets: clk skew 113.2 ps against 60 ps
-and latest insertion 740.0 ps against 650 ps, from an RVT tree on this
-placement. The record is [runs/r15_outline.rst](runs/r15_outline.rst).
-
-The causes of r15's misses are fixed in later commits that have not yet
-been through a whole run:
-
-- Every chain now ends on a clk flop, and the pclk flops sit inside one
-  chain between two lockup latches (ad4896d). The ECO's delay buffers on
-  `scan_out` are gone.
-- The clock tree is built of LVT buffers, with branch splits of up to 80%
-  and branch points that ignore the macros, and far groups balanced on
-  their own (f1bb29c, ce3fd3b). On r15's placement at the tree stage this
-  gave 41.2 ps of skew and 545.3 ps of latest insertion
-  ([runs/r15_clock.rst](runs/r15_clock.rst)). Hold after the tree stage
-  then kept -26.3 ps on the scan inputs, which the ECO now mends with delay
-  stages where repair_timing gives up (3aa9157).
-- Run r16, `make signoff` from a fresh clone with all of these, was routed
-  in this session (0 violations after detailed routing, WNS +2.57 ps in the
-  flow's final report) but has no finished ECO and no sign-off yet. At its tree stage clk skew was 43.3 ps and the latest
-  insertion 578.4 ps (placement parasitics, SS), and hold was repaired to
-  +9.0 ps ([runs/README.rst](runs/README.rst)).
-
-Run r11 (scripts of commit f9aeb9d) remains the only database whose
-whole sign-off run, with the pending list of its day, ended `SIGNOFF PASS`.
-`runs/signoff.csv` holds the recorded figures of run r15.
-
-Closed: the function at the ports against the model (twelve bench runs,
-coverage 99.7% of lines and 99.5% of branches, mutants 96.7% of all and 95%
-in control logic), the throughput targets, func-mode timing at every corner
-(r15), electrical limits (r15), clock slew, IR drop, DRC, LVS, the outline
-goals, the router's own count after the ECO route (r15: 0), the Vt mix
-(SLVT 0.2%, RVT 83.0%) and the own scan shift and reset simulations on the
-routed netlist (r15).
-
-Open: a `make signoff` from a clean checkout that ends `SIGNOFF PASS` with
-every own script passing, the scan output hold in shift mode (r15), clock
-skew and insertion delay (r15 with the RVT tree), and the cell count
-against the estimate.
+Open: the cell count against the estimate (`signoff/pending`), and the
+documents (integration notes, threshold mix and throughput report, release
+note) still carry run r15's figures where they name r15.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, routed | 889 ps | WNS +4.5 ps, TNS 0 | run r15 after ECO, `signoff` |
-| Setup at TT and FF, shift mode | no miss | +131.8 / +189.0 ps func, +138.7 ps or better shift | run r15 after ECO, `signoff` |
-| Hold, func mode | no miss at any corner | +1.8 ps at FF, +10.1 ps at TT, +6.9 ps at SS | run r15 after ECO, `signoff` |
-| Hold, shift mode | no miss at any corner | -95.5 ps at SS, -79.1 at TT, -66.9 at FF, one scan output | run r15 after ECO, `signoff` |
-| Clock pin slew | 60 ps at TT | 37.1 ps | run r15 after ECO, `signoff` |
-| Clock skew and insertion delay (clk, SS) | 60 ps and 650 ps | 113.2 ps and 740.0 ps (r14: 65.9 and 611.4 ps) | run r15 after ECO, `scripts/clock_figures.tcl` |
-| Port registers (clk, SS) | within 44.5 ps of the mean | 14.3 ps (pclk 19.8 ps, limit 500 ps) | run r15 after ECO, `signoff` |
-| Static IR drop | 3% per rail | VDD 1.89%, VSS 1.60% | run r15 after ECO, `signoff` |
-| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.2%, RVT 83.0% | run r15 after ECO, `make vt-report` |
-| Slew and capacitance | Liberty limits | none over (worst slew 272.1 ps at SS) | run r15 after ECO, `signoff` |
-| DRC, LVS | clean | clean | run r15 after ECO, `signoff` |
-| Power | (estimate) | 97.6 mW at TT | run r15 after ECO, `signoff` |
+| Core clock at SS, routed | 889 ps | WNS +3.65 ps, TNS 0 | r16 continued, `signoff` (r17 recorded the same) |
+| Setup at TT and FF | no miss | +135.3 / +204.9 ps func, +272.4 ps or better shift | r16 continued, `signoff` |
+| Hold, func and shift | no miss at any corner | +17.4 ps SS, +12.8 ps TT, +5.7 ps FF | r16 continued, `signoff` |
+| Clock pin slew | 60 ps at TT | 46.7 ps | r16 continued, `signoff` |
+| Clock skew and insertion delay (clk flops, SS) | 60 ps and 650 ps | 49.6 ps and 564.5 ps (FF: 41.1 and 349.8 ps) | r17, `scripts/clock_figures.tcl` |
+| Port registers (clk, SS) | within 44.5 ps of the mean | 16.9 ps (pclk 12.0 ps, limit 500 ps) | r16 continued, `signoff` |
+| Static IR drop | 3% per rail | 1.89% | r16 continued, `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, RVT 80.7% | r17, own Vt check |
+| Slew and capacitance | Liberty limits | none over | r16 continued, `signoff` |
+| DRC, LVS | clean | clean | r16 continued and r17, `signoff` |
+| Router count after the ECO route | 0 | 0 | r17, `make own-route` |
+| Scan shift, reset X | pass | pass, 8 chains of 1,352 to 1,353 flops | r17, own netlist benches |
+| Power | (estimate) | 97.5 mW at TT | r16 continued, `signoff` |
 | Frame intake (workload) | at most 8,600 cycles | 8,251 | bench `+test=workload` |
 | Transform stall | 0 | 0 | bench `+test=workload` |
-| Workload frames | at least 4 | 4 | bench `+test=workload` |
 | Readout cycles | about 1,536 | 1,536 | bench `+test=workload` |
 | Transform of one frame | before the next frame ends | 4,596 cycles | bench `+test=workload` |
-| Cells | about 50,000 (estimate); 100,000 locked | 82,395 at synthesis, 90,797 routed | run r15 |
-| Bin update latency | at most 5 cycles | 3 edges | unit bench `bin_bank_tb` |
-| Utilization | 54% at floorplan | 54% of synthesized area | run r15 |
-| Outline | four to one (3.96 to 4.04), at most 31,214 um2 | die 346.734 x 86.670 um, 4.0006, 30,051 um2 | run r15, `signoff` goals |
-| Global route | no overflow | 0 overflow, 19.29% of resources | run r15 |
-| Detailed route | no violation | 0 after seven iterations; 0 by the router's count after the ECO route | run r15 |
+| Cells | about 50,000 (estimate); 100,000 locked | 82,385 at synthesis, 88,637 placed and routed | r16 continued, `signoff` |
+| Outline | four to one (3.96 to 4.04), at most 31,214 um2 | die 346.734 x 86.670 um, 4.0006, 30,051 um2 | `signoff` goals |
+| Wire | no overflow, no violation | 411,489 um, 0 violations | r16 continued, `signoff` |
+
+Sign-off also reports a `clock_skew_ns` figure of 71.6 ps, by its own
+definition, which carries no bar; the specification's 60 ps is the spread
+of the clk flops' arrivals that `scripts/clock_figures.tcl` measures.
 
 Timing figures that involve the SRAM macros are estimates, because their
 Liberty views are typical only. The figures name the run that made them.
@@ -114,16 +79,12 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The new chain order, the LVT clock tree and the ECO's hold fallback have
-  been run only in parts: the chain order through placement with the scan
-  shift simulation and the floorplan check, the tree at the tree stage on
-  r15's placement, the fallback on r15's routed database up to its route.
-  No whole run has them yet.
-- With the LVT tree on r15's placement, hold repair after the tree stopped
-  with -26.3 ps at FF on the paths from `scan_in` to the first flop of
-  their chain (RSZ-0064). The balance's delay chains are cell delays, which
-  shrink more at FF than the wire-heavy leaves of other groups, so the mean
-  arrival that the port budgets count from comes early at FF.
+- The clock leaf balance in the ECO adds one buffer ahead of 54 leaves
+  by the measured arrivals of one routed database; it is a fix after the
+  route, not in the tree builder, and its 50 ps window leaves 10 ps under
+  the target.
+- The integration notes, the threshold mix and throughput report and the
+  release note still give run r15's figures; r17's are in this README.
 - The router runs signal wires in the long edges' 0.54 um margin (24 nets
   in the south margin of r15, the nearest 0.108 um from the die edge), so
   the LEF obstructions reach the full height. The 0.108 um is more than
