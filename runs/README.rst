@@ -209,7 +209,12 @@ sign-off. Its stages 1 to 6 are stamped and can be continued from the ECO.
 
 Run r13 was the first complete ``make signoff`` from a fresh clone.
 
+Run r16 was then continued from its ECO, and run r17 was ``make signoff``
+from a fresh clone of 543275c with the ECO script of 19cf562. Both ended
+``SIGNOFF PASS`` with every own script passing; ``signoff.csv`` now comes
+from r17 (r16_r17_routed.rst).
+
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
-``r15_clock.rst``, ``r15_outline.rst``.
+``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``.
