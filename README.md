@@ -9,9 +9,9 @@ sums over a run of frames and streamed out at the end of the run. It is
 hardened once in ASAP7 at 1.125 GHz as one flat macro with ten SRAM macros, and
 the chip places eight copies side by side.
 
-![routed layout](runs/r15_routed.png)
+![routed layout](runs/r17_routed.png)
 
-The picture is the ECO database of run r15, one colour per unit: the
+The picture is the ECO database of run r17 (`make picture`), one colour per unit: the
 two remap lanes (greens) in the input zone at the west end, the eight bank
 buffers in four columns with their logic in the channels, the FFT (purple)
 and the separation (cyan) around the spectrum buffer, the running-sum macro
