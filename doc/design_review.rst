@@ -161,3 +161,263 @@ recorded under ``runs/``.
        346.734 x 86.670 um, 4.001 to 1.
      - ``make check-floorplan`` in CI (die ratio 3.96 to 4.04, area at most
        31,214 um2); run r15
+
+Release 1.1, interface revision 2
+=================================
+
+Release 1.1 adds the error interrupt as a functional ECO on the routed
+database of release 1.0. We reviewed it as a change to the architecture:
+the patch to ``core_regs`` (``eco/rtl.patch``), the ECO stage
+(``eco/eco1.tcl``) and the revision 2 text of the specification, the
+interface specification and the integration notes. Each case was worked
+through ``reset_ctrl``, ``apb_if`` and the patched ``core_regs`` cycle by
+cycle. The register, interrupt and reset cases were also simulated in
+Icarus with a directed bench around those three modules, and release 1.0's
+testbench and ``apb_regs_tb`` were run unchanged on the patched RTL. A
+monitor on the six sticky event sources ran with ``+test=registers`` and
+``+test=framing``, and one on the saturation outputs of ``run_accum`` with
+``run_accum_tb``. Each reported a source held high behind a closed clock
+gate on a deliberately broken copy (``write_valid`` taken out of the bank's
+gate enable, ``corr_sat`` made to hold itself).
+
+Rows marked "none" are cases that hold. Their last column names the test
+that must cover them. The testbench of revision 2 is written from the
+interface specification and applied by ``eco/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - ``ERROR`` and ``RUN_DONE`` set. A framing error reaches
+       ``sticky_event`` at the edge that also registers ``take`` for a
+       write of 0x2 to ``IRQ_STATUS``. At the next edge ``error_flag`` is
+       (1 and not 1) or 1, so it stays set, and ``RUN_DONE`` stays set.
+       With the event one edge earlier ``ERROR`` is cleared while
+       ``FRAMING_ERROR`` stays set in ``STATUS``. One edge later it is
+       cleared and set again. Holds, as the rule for ``RUN_DONE``.
+     - none
+     - No change. ``ERROR`` and the ``STATUS`` bits take the same
+       ``sticky_event`` register against the same ``write_ok``, so they
+       agree on which events met the clear.
+     - unit bench ``apb_regs_tb``: an event armed on the core's ``take``
+       at offsets -1, 0 and +1 against a write of 0x2, ``IRQ_STATUS``
+       read as 0x1, 0x3 and 0x3
+   * - E2
+     - A write of 0x1 taken at the edge of an error event: ``RUN_DONE``
+       cleared and ``ERROR`` set, whether it was set before or not. A
+       write of 0x3 with an error event leaves 0x2, and with a
+       ``RUN_DONE`` event leaves 0x1. A write of 0x2 leaves ``RUN_DONE``,
+       0x3 clears both, 0xFFFFFFFC changes nothing. A ``STATUS`` write
+       never changes ``ERROR``, and an ``IRQ_STATUS`` write never changes
+       ``STATUS``. Holds.
+     - none
+     - No change. ``error_clear`` and ``run_done_clear`` decode bits 1 and
+       0 of one write on their own.
+     - ``apb_regs_tb``: writes of 0x1, 0x2, 0x3 and 0xFFFFFFFC with both
+       flags set, and 0x1 and 0x3 with an error or a ``RUN_DONE`` event
+       armed on ``take``; ``+test=registers``: ``IRQ_STATUS`` under the
+       full mask after each write
+   * - E3
+     - "Sets, or sets again": ``error_flag`` takes the OR of
+       ``sticky_event``, not the rise of ``sticky``, so an event whose bit
+       is already set sets ``ERROR`` again. A source held high as a level
+       would set it in every cycle and make it impossible to clear. Each
+       of the six sources is a registered pulse per event (``pix_rx`` per
+       accepted beat, ``bin_bank`` per add, ``corr_div`` per quotient,
+       ``run_accum`` per word added), and the gated ones are clocked in the
+       cycle after they rise (``write_valid``, ``out_valid``, ``port_en``
+       in the gate enables). Holds. The monitors found no source high
+       behind a closed gate in ``+test=registers`` (49 saturation trains,
+       14 clamp trains), ``+test=framing`` and ``run_accum_tb`` (48
+       correlation and 48 power sum saturations, one cycle each).
+     - none
+     - No change. A later change to a gate enable of ``bin_bank``,
+       ``corr_div`` or ``run_accum`` must keep the source's clock running
+       in the cycle after a pulse.
+     - ``+test=sum_saturation``: ``ERROR`` cleared alone after the first
+       saturating frame is set again by the next one while ``STATUS`` is
+       never cleared; after the run, ``ERROR`` cleared with no traffic
+       stays clear
+   * - E4
+     - The read mux returns ``{30'd0, error_flag, run_done_flag}`` and
+       ``{30'd0, error_enable, irq_enable}``, and a write keeps only bits
+       1:0 of ``IRQ_ENABLE``. 0xFFFFFFFF read back as 0x3, 0xFFFFFFFC as 0,
+       and ``IRQ_STATUS`` read 0x3 after a write of 0xFFFFFFFC. Holds.
+     - none
+     - No change.
+     - ``+test=registers``: readback with the ``IRQ_ENABLE`` mask 0x3;
+       ``apb_regs_tb``: 0xFFFFFFFE written to ``IRQ_ENABLE`` reads 0x2
+   * - E5
+     - ``rst_n`` alone for 16 ``clk`` cycles with ``ERROR`` set and
+       ``IRQ_ENABLE`` at 0x3. The reset leaf rises at the third ``clk``
+       edge, and ``error_flag``, both enables and the ``clk`` register of
+       ``irq`` fall at the fourth. The pin falls 26.5 ns later. An access
+       set up at the first ``pclk`` edge after ``rst_n`` rises ends with
+       ``pslverr`` and reads 0 (bank clear). After the clear ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and ``STATUS`` read 0 and ``irq`` stays low. Holds, as
+       the interface specification states.
+     - none
+     - No change. Firmware enables ``ERROR`` again after every core reset,
+       as the integration notes say.
+     - ``+test=apb_reset``: ``rst_n`` at its minimum length with
+       ``ERROR`` pending and enabled, ``irq`` low within 40 ns of the reset
+       leaf, an access at the first ``pclk`` edge after the reset ends with
+       ``pslverr``, then ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0
+   * - E6
+     - ``rst_n`` in mid-frame while the source keeps streaming. After the
+       bank clear every remaining beat of that frame is accepted while
+       ``pix_rx`` waits for ``tuser``, and each one sets ``FRAMING_ERROR``
+       and ``ERROR``, up to 8,191 cycles in a row. Firmware that enables
+       ``ERROR`` right after the reset takes an interrupt at once, and
+       cannot clear ``ERROR`` until the next frame start.
+     - moderate
+     - No RTL change. This follows from the framing rules of release 1.0
+       and the "sets again" rule. The interface specification (Firmware
+       use) tells firmware to clear ``STATUS`` bits 13:8 and ``ERROR``
+       before it sets bit 1 of ``IRQ_ENABLE``.
+     - ``+test=stream_reset``: ``rst_n`` at beat 517 with the stream going
+       on, ``STATUS`` reads ``FRAMING_ERROR`` and ``IRQ_STATUS`` reads
+       ``ERROR`` after the next frame start, and a clear of both then holds
+   * - E7
+     - ``presetn`` alone for 4 ``pclk`` cycles with ``ERROR`` pending and
+       enabled. The pin falls at the fourth ``pclk`` edge after
+       ``presetn`` falls. ``ERROR`` and ``IRQ_ENABLE`` are kept, since they
+       are reset by ``rst_n`` only. The pin rises again at the fourth
+       ``pclk`` edge after ``presetn`` rises, the edge at which an access
+       already presented on ``psel`` is taken, and that access reads 0x2
+       without ``pslverr``. Holds, as specified.
+     - none
+     - No change. The integration notes tell firmware that an APB reset
+       alone keeps the enables and ``ERROR``, so ``irq`` shows a pending
+       source again.
+     - ``+test=apb_reset``: ``presetn`` at its minimum length with
+       ``ERROR`` pending and enabled, ``irq`` low during the reset and high
+       again after it, ``psel`` high at release, the access reads 0x2 and
+       ``IRQ_ENABLE`` reads 0x2
+   * - E8
+     - The ``irq`` crossing. Its source is the single flop ``u_regs.irq``
+       in ``clk``, followed by a ``sync_2ff`` and the output flop in
+       ``pclk``, so the pin cannot glitch, and a level cannot be missed.
+       Over 200 events at a drifting clock phase the pin rose 22.3 to
+       32.2 ns after the event input. It fell at the same ``pclk`` edge as
+       ``pready`` of the clearing write every time, because the core
+       answers within about four ``clk`` cycles, well inside one ``pclk``
+       period. A source set and then disabled within one or two ``clk``
+       cycles gives a pin pulse of one ``pclk`` period or none, and the
+       handler then finds no enabled bit. Holds.
+     - none
+     - No change. The interface specification gives 20 to 40 ns from the
+       ``clk`` register and a fall within two ``pclk`` cycles of the end of
+       the clearing write, both with margin.
+     - ``+test=framing``: ``irq`` high within four ``clk`` cycles and
+       40 ns of the first misplaced beat accepted, and low by two ``pclk``
+       cycles after ``pready`` of the clearing write
+   * - E9
+     - A handler clears ``FRAMING_ERROR`` in ``STATUS`` first. Before its
+       write of 0x2 to ``IRQ_STATUS`` a bin saturates, which sets
+       ``BIN_SUM_SAT`` and ``ERROR``, and the write then clears ``ERROR``.
+       Simulated: ``STATUS`` reads 0x100 with ``IRQ_STATUS`` at 0 and
+       ``irq`` low, so the saturation raises no interrupt.
+     - moderate
+     - No RTL change. The interface specification (Firmware use) gives
+       the order: clear ``ERROR``, read ``STATUS``, write back the bits
+       read. With that order the same event keeps ``irq`` high.
+     - ``apb_regs_tb``: both orders with an event between the two writes,
+       outcomes as the interface specification states
+   * - E10
+     - Release 1.0's testbench on the patched RTL: ``+test=registers``
+       ends with 7 misses, among them ``IRQ_STATUS`` read 0x3 where 0x1 is
+       expected after the saturation run, and ``+test=framing`` with 2.
+       ``ERROR`` shows in ``IRQ_STATUS`` after any sticky event whether it
+       is enabled or not. Release 1.0 firmware that compares
+       ``IRQ_STATUS`` with 1, or waits for it to read 0 after clearing bit
+       0, misreads or hangs. The integration notes say that such firmware
+       sees no change while it writes 0 to bit 1.
+     - moderate
+     - No RTL change. Masking the read by the enable would hide events
+       from polling firmware. The integration notes must say that bit 1
+       reads 1 after any sticky event, so firmware for release 1.0 must
+       test bit 0 alone.
+     - ``+test=framing`` with ``IRQ_ENABLE`` at 0x1: ``irq`` follows
+       ``RUN_DONE`` alone and ``IRQ_STATUS`` reads 0x3
+   * - E11
+     - ``ID`` reads 0x58434302. Its consumers are ``core_regs`` (in the
+       patch), ``ID_VALUE`` in ``tb/xcc_tb.v`` and in ``apb_regs_tb``, the
+       model, the register and revision tables of the interface
+       specification and the integration notes. Release 1.0's benches on
+       the patched RTL miss on every ``ID`` read (3 in
+       ``+test=registers``, 12 in ``+test=stream_reset``, 11 in
+       ``apb_regs_tb``). ``reset_x_tb`` reads ``ID`` without judging its
+       value. The ECO's ``design.json``, its sign-off configuration and the
+       limits do not name it.
+     - moderate
+     - ``eco/tb.patch`` sets ``ID_VALUE`` to 0x58434302 in both benches,
+       and the release notes gain an entry for 1.1. ``reset_x_tb``, the
+       sign-off files and release 1.0's cases need no change.
+     - ``+test=registers``: ``ID`` at reset, at a byte address and after
+       refused writes; ``apb_regs_tb`` ``ID`` reads
+   * - E12
+     - Release 1.0's cases are frozen in ``tests/cases``, and their
+       ``summary.txt`` gives ``irq_status 0x1`` for ``framing``,
+       ``saturation`` and ``sum_saturation``, where revision 2 reads 0x3.
+       The revision 2 bench reads these files through ``eco/design.json``.
+     - moderate
+     - The bench derives ``ERROR`` from ``status_sticky``: any sticky bit
+       set at the end of a run means ``ERROR`` is set, because these cases
+       do not clear it before the end of the run. The model of revision 2 keeps ``ERROR`` for
+       its own checks.
+     - ``+test=framing``, ``+test=registers`` and ``+test=sum_saturation``
+       expect 0x3 at the end of the run
+   * - E13
+     - E1, E2 and E9 need an event on the exact ``clk`` edge of the core's
+       ``take``, which only ``apb_regs_tb`` can arm. ``make unit``
+       compiles ``rtl/`` of release 1.0, and the sign-off bench runs
+       ``xcc_tb`` alone, so no run checks these cases on revision 2.
+       Release 1.0's ``apb_regs_tb`` on the patched RTL ends with 17 of 833
+       checks failed (11 ``ID``, 5 ``IRQ_STATUS``, 1 ``IRQ_ENABLE``).
+     - moderate
+     - ``eco/tb.patch`` updates ``apb_regs_tb``, and make runs it on
+       ``build/eco1/src`` in ``own-checks-eco1`` and in CI.
+     - ``apb_regs_tb`` on ``build/eco1/src``, all checks passing
+   * - E14
+     - ``eco/eco1.tcl`` gives each new flop the ``CLK`` net of its chain
+       successor, the nearest ``clk`` flop in a short chain. The chain
+       order file marks every flop of the ``clk`` domain as ``clk``,
+       including those behind a ``clock_gate``, and ``run_accum``,
+       ``corr_div`` and ``result_tx`` sit by ``core_regs``. With a
+       successor in ``run_accum``, ``error_flag`` is clocked only while
+       ``control_clk`` runs, so a framing error between runs is not taken,
+       a write 1 to clear is lost, and ``irq`` follows a stale ``ERROR``.
+     - serious
+     - The new flops take the ``CLK`` net of an ungated ``core_regs``
+       flop, such as the clock pin of ``u_regs/irq``, and the stage fails
+       when that net is behind an ``ICG``. The chain successor still gives
+       the ``SI`` and ``SE`` nets.
+     - a check on the ECO database that the clock pins of both new flops
+       reach ``clk`` through buffers only; ``+test=framing`` on the ECO
+       netlist with framing errors while no run is active
+   * - E15
+     - Scan of the new flops. Both are ``SDFH``. Their functional reset is
+       in the ``D`` logic, so shift mode has no reset to hold, and in
+       capture it comes from the reset leaf, itself a scan flop. Each goes
+       into a chain that is a flop short, ahead of a ``clk`` flop whose
+       predecessor is a ``clk`` flop, so never beside a lockup latch nor at
+       a chain end. Release 1.0's 10,817 flops (one chain of 1,353, seven
+       of 1,352) become 10,819 (three of 1,353, five of 1,352). The two
+       chains that grow change their inversion, which the new chain order
+       file carries. Holds. ``check_floorplan.tcl``, which checks lockup
+       latches, chain ends and the order of bands, is not run on the ECO
+       database.
+     - none
+     - No change to the plan. The chain count in the integration notes
+       becomes 10,819 for release 1.1. Make runs the scan checks of
+       ``check_floorplan.tcl`` on the ECO database.
+     - ``own-checks-eco1`` scan shift on the ECO netlist with the new
+       chain order file (8 chains of 1,352 to 1,353 flops); the scan
+       checks of ``check_floorplan.tcl`` on the ECO database

@@ -499,6 +499,35 @@ releases ``presetn`` first and ``rst_n`` four ``clk`` cycles later, and
 30 ns apart in either order. The pixel stream is taken once
 ``s_axis_tready`` rises after the bank clear.
 
+Registers in release 1.1
+========================
+
+Release 1.1 carries revision 2 of the interface, which adds an error
+interrupt. The ports and pins are those of release 1.0.
+
+- ``irq`` is still the one interrupt pin, in its place on the east edge,
+  high while an enabled source is pending. It now has two sources in
+  ``IRQ_STATUS``, ``RUN_DONE`` (bit 0) and ``ERROR`` (bit 1), each enabled by
+  the same bit of ``IRQ_ENABLE``. The chip wires it as before, to a
+  level-sensitive input of its interrupt controller.
+- ``ERROR`` is set by every event that sets, or sets again, a sticky bit of
+  ``STATUS`` (a saturation, the quotient clamp or a framing error).
+  Firmware reads ``IRQ_STATUS`` to tell the sources apart and ``STATUS`` to
+  tell which event it was. The order of clears is given in the interface
+  specification (Interrupt).
+- ``ID`` reads 0x58434302, against 0x58434301 in release 1.0, so firmware
+  can tell which release a chip carries.
+- Firmware written for release 1.0 keeps its interrupt behaviour while it
+  writes 0 to bit 1 of ``IRQ_ENABLE``, but its reads change: bit 1 of
+  ``IRQ_STATUS`` reads 1 after any sticky event, whether or not ``ERROR`` is
+  enabled, so such firmware must test bit 0 alone. Writing all ones to
+  ``IRQ_ENABLE`` now enables ``ERROR`` as well, and writing all ones to
+  ``IRQ_STATUS`` clears it.
+- A core reset clears both enables, so firmware enables ``ERROR`` again
+  after every ``rst_n``. An APB reset alone keeps the enables and
+  ``ERROR``, and ``irq`` shows a pending source again once ``presetn`` has
+  ended.
+
 Scan and test
 =============
 

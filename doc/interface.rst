@@ -7,6 +7,23 @@ stream out, an APB3 register port and the scan ports. Every rule that a
 testbench needs to check these is given here. The arithmetic behind the
 results is in the specification.
 
+This is revision 2 of the interface. It adds the error interrupt and leaves
+the ports, the result stream and every other register as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Change
+   * - 1
+     - 1.0
+     - first release, ``ID`` reads 0x58434301
+   * - 2
+     - 1.1
+     - error interrupt: ``IRQ_STATUS`` bit 1 ``ERROR``, ``IRQ_ENABLE`` bit 1,
+       ``ID`` reads 0x58434302
+
 Ports
 =====
 
@@ -219,7 +236,7 @@ ignore writes.
    * - 0x000
      - ``ID``
      - R
-     - 0x58434301
+     - 0x58434302
      - engine identifier
    * - 0x004
      - ``CONTROL``
@@ -237,12 +254,12 @@ ignore writes.
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - bit 0 ``RUN_DONE``
+     - bit 0 ``RUN_DONE``, bit 1 ``ERROR``
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit 0 enables ``RUN_DONE`` onto ``irq``
+     - bit 0 enables ``RUN_DONE`` and bit 1 enables ``ERROR`` onto ``irq``
    * - 0x014
      - ``FRAMES``
      - RW, locked in a run
@@ -305,11 +322,118 @@ An access ends with ``pslverr`` and has no effect when:
 - a register marked locked in a run is written while ``BUSY`` is set;
 - the core is in reset or in its bank clear.
 
-The ``ID`` reset value reads as ASCII ``XCC`` and version 1.
+The ``ID`` reset value reads as ASCII ``XCC`` and version 2. Revision 1
+(release 1.0) reads 0x58434301.
 
 An APB access takes the four-phase handshake into ``clk`` and back, so
 ``pready`` rises a few ``pclk`` cycles after the setup phase. The master
 must hold the access as APB3 requires.
+
+Interrupt
+=========
+
+``irq`` is a level, high while a bit of ``IRQ_STATUS`` and its enable in
+``IRQ_ENABLE`` are both set. ``RUN_DONE`` is set when the last beat of a run
+is accepted. ``ERROR`` is set by every event that sets one of the sticky
+``STATUS`` bits 13:8, and also by one whose bit is already set, at the same
+``clk`` edge as that bit. Each is cleared by writing 1 to it.
+
+The OR of the enabled bits is registered in ``clk`` and reaches the pin
+through a two-flop synchronizer and an output register in ``pclk``. With
+the flag that makes five stages, two in ``clk`` and three in ``pclk``. The
+``clk`` register follows the flag one ``clk`` edge later, and the pin
+follows that register at the third ``pclk`` edge after it changes, 20 to
+40 ns later. Here and below, a count of edges through a synchronizer can be
+one edge more when its first stage misses the edge.
+
+A write 1 to clear takes effect at the ``clk`` edge at which the core raises
+its acknowledge, and the acknowledge reaches ``pready`` through the same
+count of ``pclk`` stages. ``irq`` therefore falls within two ``pclk`` cycles
+of the end of the clearing write, unless another enabled bit holds it, and
+it is low before any later access ends.
+
+Firmware use
+------------
+
+``ERROR`` tells that a sticky ``STATUS`` bit was set, or set again, since
+``ERROR`` was last cleared, and ``STATUS`` tells which. A handler that finds
+``ERROR`` set in ``IRQ_STATUS``:
+
+1. writes 0x2 to ``IRQ_STATUS`` to clear ``ERROR``,
+2. reads ``STATUS``,
+3. writes back to ``STATUS`` exactly the bits 13:8 that it read as 1.
+
+Every event after step 1 sets ``ERROR`` again, even one whose bit is
+already set, so ``irq`` rises again and no event goes unseen. The next pass
+may find no new bit, when the event only set again a bit that step 3 then
+cleared. A bit that was read as 0 and is set between steps 2 and 3 stays
+set, because step 3 writes 0 to it.
+
+Clearing ``ERROR`` after ``STATUS`` can miss an event. An event between the
+read of ``STATUS`` and the clear of ``ERROR`` then sets ``ERROR`` only for
+the clear to remove it, so ``irq`` does not rise for it. Its bit is seen at the next interrupt
+at the earliest, and never when it only set again a bit that step 3
+clears.
+
+Events that keep coming, such as updates to a bin whose sum has saturated,
+set ``ERROR`` again in every such cycle, so it cannot be cleared while they
+last. Firmware that must not be held in its handler can clear bit 1 of
+``IRQ_ENABLE`` and poll ``STATUS`` until the run ends. Before it sets bit 1,
+firmware should clear ``STATUS`` bits 13:8 and ``ERROR``, which may hold
+older events, such as framing errors of beats that arrived ahead of the
+first frame start after a core reset.
+
+Events, clears and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``ERROR`` and ``IRQ_ENABLE``
+     - ``irq`` with ``ERROR`` enabled
+     - ``RUN_DONE`` and ``STATUS`` bits 13:8
+   * - Sticky event only
+     - ``ERROR`` set at the ``clk`` edge that sets the ``STATUS`` bit,
+       whether or not that bit was set before
+     - rises one ``clk`` edge and then 20 to 40 ns after ``ERROR``
+     - the event's bit set
+   * - Write 1 to bit 1 of ``IRQ_STATUS`` only
+     - ``ERROR`` cleared at the ``clk`` edge of the acknowledge
+     - falls within two ``pclk`` cycles of the end of the write, unless
+       ``RUN_DONE`` is set and enabled
+     - unchanged, and ``RUN_DONE`` cleared too when bit 0 is also 1
+   * - Sticky event and that write in one ``clk`` cycle
+     - ``ERROR`` stays set
+     - stays high
+     - the same rule holds for ``RUN_DONE`` and each sticky bit against
+       its own write 1 to clear
+   * - Write 1 to bit 1 while ``ERROR`` is clear
+     - ``ERROR`` stays clear, and the access ends without ``pslverr``
+     - unchanged
+     - unchanged
+   * - ``rst_n`` alone asserted
+     - ``ERROR`` and both enable bits reset at the fourth ``clk`` edge after
+       ``rst_n`` falls, one edge after the reset leaf. An event that meets
+       the reset is lost. Accesses end with ``pslverr`` until the bank clear
+       has ended, and then read 0.
+     - falls 20 to 40 ns after the ``clk`` register is reset, and stays low
+       until firmware enables a set bit again
+     - reset with ``ERROR``
+   * - ``presetn`` alone asserted
+     - kept, and events during the reset still set ``ERROR``
+     - low from the fourth ``pclk`` edge after ``presetn`` falls. From the
+       fourth ``pclk`` edge after it rises ``irq`` shows the pending level
+       again, at the edge where an access already presented on ``psel`` is
+       taken. That access ends normally and reads the values kept.
+     - kept
+   * - Both asserted
+     - reset as for ``rst_n`` alone. An access taken once ``presetn`` has
+       ended gets ``pslverr`` until the core reset and its bank clear have
+       ended, and then reads 0.
+     - low from the earlier of the two times above, and low after both
+       resets
+     - reset
 
 Outcomes where requests meet
 ============================

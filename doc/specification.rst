@@ -15,6 +15,22 @@ needs are given here once. The ports, registers and results seen from
 outside are tabulated in the interface specification, and the review
 findings are kept in the design review table.
 
+This is revision 2, for release 1.1, which is a functional ECO on release
+1.0. The implementation figures below are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Change
+   * - 1
+     - 1.0
+     - first release
+   * - 2
+     - 1.1
+     - error interrupt (see Interrupt)
+
 Clocks, sizes and rates
 =======================
 
@@ -510,6 +526,19 @@ to ``FRAMES``, ``CENTER_X``, ``CENTER_Y``, ``THRESHOLD``, ``STOP`` and
 ``CORR_SCALE`` end with
 ``pslverr`` and have no effect, so that one run has one geometry.
 
+Interrupt
+---------
+
+``irq`` is the OR of the ``IRQ_STATUS`` bits that ``IRQ_ENABLE`` enables,
+registered in ``clk`` and then taken into ``pclk`` by a two-flop
+synchronizer and an output register. Revision 2 adds ``ERROR`` as bit 1 of
+both registers. Every event that sets a sticky ``STATUS`` bit, or finds it
+already set, sets ``ERROR`` at the same edge, so ``ERROR`` tells that an
+event occurred since it was last cleared and ``STATUS`` tells which.
+``ERROR`` is cleared by writing 1 to it, and an event in the cycle of that
+write keeps it set. Its latency, its outcomes against the resets and the
+order of clears for firmware are in the interface specification.
+
 Resets and the clock-domain crossings
 =====================================
 
@@ -540,7 +569,8 @@ during reset.
   ahead of ``pix_rx``, so no beat is accepted at the edge where the logic
   enters reset. It is low 3 ``clk`` edges after ``rst_n`` falls and stays
   low until the 128-cycle bank clear that follows the reset has ended.
-- The configuration, counters, sticky bits and sums state are reset. A run
+- The configuration, counters, sticky bits, interrupt flags and enables,
+  and sums state are reset. A run
   in progress is abandoned without ``RUN_DONE``. ``m_axis_tvalid`` falls
   with the reset.
 - An APB access in flight is not changed by the core reset. While the core
@@ -559,7 +589,9 @@ during reset.
   its history flip-flop resets to 1. An access interrupted by ``presetn``
   either took effect in full or did not happen.
 - ``irq`` is low from the reset until the pending state is seen again in
-  ``pclk``.
+  ``pclk``. The registers in ``clk``, ``ERROR`` and ``IRQ_ENABLE`` among
+  them, keep their values, and events during the reset still set
+  ``ERROR``.
 
 Crossings
 ---------
