@@ -587,7 +587,9 @@ views-eco1:
 
 # Release 1.1's sign-off: the signoff command at the level xcc_engine_eco1
 # and the own scripts on the ECO database, its chain order, its route
-# report and the patched RTL.
+# report and the patched RTL. The floorplan check follows the chains on the
+# ECO database, where the new flops were stitched in, and the hand-off
+# constraints are timed against release 1.0's with the helper.
 SIGNOFF_CONFIG_ECO1 := signoff/xcc_engine_eco1.toml
 
 OWN_ECO1 = OWN_WORK=build/own_eco1 OWN_ODB=$(ECO1_RESULTS)/6_final.odb OWN_NETLIST=$(ECO1_RESULTS)/6_final.v \
@@ -596,7 +598,11 @@ OWN_ECO1 = OWN_WORK=build/own_eco1 OWN_ODB=$(ECO1_RESULTS)/6_final.odb OWN_NETLI
 
 .PHONY: own-checks-eco1
 own-checks-eco1: eco1-src
-	$(MAKE) --no-print-directory -k own-checks $(OWN_ECO1)
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks $(OWN_ECO1) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(ECO1_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
+	exit $$status
 
 signoff-eco1: handoff-eco1
 	signoff run $(SIGNOFF_CONFIG_ECO1) --record; status=$$?; \
@@ -629,3 +635,130 @@ $(addprefix eco1-unit-,$(UNIT_BENCHES)): eco1-unit-%: eco1-src $(ECO1_UNIT_WORK)
 .PHONY: eco1-function
 eco1-function: eco1-src
 	signoff run signoff/xcc_engine_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/eco1_function
+
+# ============================================================================
+# RELEASE 1.1: STAND-ALONE CONSTRAINTS
+# ============================================================================
+
+# Release 1.1's constraints give the clock arrivals that the port budgets
+# count from as numbers, one file a mode and corner, so that a chip's
+# timing session needs no sign-off helper. Each file is written in an
+# OpenROAD session of its own with one corner loaded, because with several
+# corners loaded the fast corner takes the slow delays. The kit has one RC
+# set, so every corner reads the flow's one SPEF, as make handoff does.
+HANDOFF_SDC_ODB     ?= $(ECO1_RESULTS)/6_final.odb
+HANDOFF_SDC_SPEF    ?= $(ECO1_RESULTS)/6_final.spef
+HANDOFF_SDC_NETLIST ?= $(dir $(HANDOFF_SDC_ODB))6_final.v
+HANDOFF_SDC_OUT     ?= $(HANDOFF_ECO1)/constraints
+HANDOFF_SDC_WORK    ?= build/handoff_sdc
+HANDOFF_SDC_TIMEOUT ?= 1800
+
+# Sessions run four at a time with one thread each, beside the flow's
+# eight cores. A session target is named by mode and corner (func-slow).
+HANDOFF_SDC_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)-$(corner)))
+HANDOFF_SDC_MAKE      = $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) -k -j4 --output-sync=target
+HANDOFF_SDC_ORFS      = timeout $(HANDOFF_SDC_TIMEOUT) $(ORFS) WORK_HOME=$(HANDOFF_SDC_WORK)/flow NUM_CORES=1 \
+                        TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+HANDOFF_SDC_LOGS      = $(HANDOFF_SDC_WORK)/flow/logs/asap7/xcc_engine/base
+
+HANDOFF_SDC_MODE   = $(word 1,$(subst -, ,$*))
+HANDOFF_SDC_CORNER = $(word 2,$(subst -, ,$*))
+HANDOFF_SDC_FILE   = $(HANDOFF_SDC_OUT)/xcc_engine_$(HANDOFF_SDC_MODE)_$(HANDOFF_SDC_NAME_$(HANDOFF_SDC_CORNER)).sdc
+HANDOFF_SDC_NAME_slow := ss
+HANDOFF_SDC_NAME_typ  := tt
+HANDOFF_SDC_NAME_fast := ff
+
+# Release 1.0's constraints with the helper on the database, as sign-off
+# reads them: log stem, mode, corner, figures.
+handoff_sdc_reference = rm -f $(4) && $(HANDOFF_SDC_ORFS) RUN_SCRIPT=scripts/handoff_sdc_check.tcl RUN_LOG_NAME_STEM=$(1) \
+	CORNERS=$(3) CHECK_SESSION=reference CHECK_MODE=$(2) CHECK_ODB=$(HANDOFF_SDC_ODB) CHECK_SPEF=$(HANDOFF_SDC_SPEF) \
+	CHECK_FIGURES=$(4) > /dev/null || { tail -n 20 $(HANDOFF_SDC_LOGS)/$(1).log; exit 1; }
+
+# A generated file on the netlist and SPEF in OpenSTA alone, as a chip's
+# timing session reads it: constraints, figures, log.
+handoff_sdc_compare = CHECK_SESSION=handoff CHECK_SDC=$(1) CHECK_FIGURES=$(2) CHECK_NETLIST=$(HANDOFF_SDC_NETLIST) \
+	timeout $(HANDOFF_SDC_TIMEOUT) sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl > $(3) 2>&1
+
+HANDOFF_SDC_GENERATE := $(addprefix handoff-sdc-generate-,$(HANDOFF_SDC_SESSIONS))
+HANDOFF_SDC_COMPARE  := $(addprefix handoff-sdc-compare-,$(HANDOFF_SDC_SESSIONS))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-negative $(HANDOFF_SDC_GENERATE) $(HANDOFF_SDC_COMPARE)
+handoff-sdc:
+	$(HANDOFF_SDC_MAKE) $(HANDOFF_SDC_GENERATE); status=$$?; \
+	printf '%-5s %-6s %-5s %9s %9s %9s  %s\n' mode corner clock early_ps late_ps mean_ps "reference register"; \
+	for session in $(HANDOFF_SDC_SESSIONS); do \
+	    sed -n 's/^ARRIVAL //p' $(HANDOFF_SDC_LOGS)/generate_$$session.log 2>/dev/null | grep . || echo "$$session: no arrivals"; \
+	done; \
+	exit $$status
+
+$(HANDOFF_SDC_GENERATE): handoff-sdc-generate-%:
+	mkdir -p $(HANDOFF_SDC_LOGS)
+	rm -f $(HANDOFF_SDC_FILE) $(HANDOFF_SDC_LOGS)/generate_$*.log
+	$(HANDOFF_SDC_ORFS) RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=generate_$* CORNERS=$(HANDOFF_SDC_CORNER) \
+		HANDOFF_ODB=$(HANDOFF_SDC_ODB) HANDOFF_SPEF=$(HANDOFF_SDC_SPEF) HANDOFF_MODE=$(HANDOFF_SDC_MODE) \
+		HANDOFF_OUT=$(HANDOFF_SDC_OUT) > /dev/null || { tail -n 20 $(HANDOFF_SDC_LOGS)/generate_$*.log; exit 1; }
+	grep "^HANDOFF SDC" $(HANDOFF_SDC_LOGS)/generate_$*.log
+
+# Every port's setup and hold slack under each generated file against
+# release 1.0's constraints with the helper, within 0.5 ps, and likewise the
+# block's worst and total slack and the objects that each pattern selects.
+# The file's text is screened first for anything that reads another file
+# or calls the helper.
+handoff-sdc-check:
+	$(HANDOFF_SDC_MAKE) $(HANDOFF_SDC_COMPARE); status=$$?; \
+	printf '%-5s %-6s %9s %9s %10s %9s %8s %7s %8s %-6s %5s %5s  %s\n' mode corner clk_early clk_late \
+	    pclk_early pclk_late compared untimed worst_ps result ref_s sta_s "worst port"; \
+	for session in $(HANDOFF_SDC_SESSIONS); do \
+	    sed -n 's/^HANDOFF SDC ROW //p' $(HANDOFF_SDC_WORK)/handoff_$$session.log 2>/dev/null | grep . || echo "$$session: no result"; \
+	done; \
+	exit $$status
+
+$(HANDOFF_SDC_COMPARE): handoff-sdc-compare-%:
+	mkdir -p $(HANDOFF_SDC_LOGS)
+	rm -f $(HANDOFF_SDC_WORK)/handoff_$*.log
+	$(call handoff_sdc_reference,reference_$*,$(HANDOFF_SDC_MODE),$(HANDOFF_SDC_CORNER),$(HANDOFF_SDC_WORK)/reference_$*.tcl)
+	$(call handoff_sdc_compare,$(HANDOFF_SDC_FILE),$(HANDOFF_SDC_WORK)/reference_$*.tcl,$(HANDOFF_SDC_WORK)/handoff_$*.log) \
+		|| { grep -E "^(FAIL|Error)" $(HANDOFF_SDC_WORK)/handoff_$*.log | head -n 20; exit 1; }
+	grep "^HANDOFF SDC CHECK PASS" $(HANDOFF_SDC_WORK)/handoff_$*.log
+
+# The check on doctored copies of the func files against one reference
+# session at SS. Each copy must fail, and for its own fault: the helper's
+# source line kept, clk's late arrival 20 ps up, the FF numbers labelled
+# as SS, the result outputs' hold budget dropped, release 1.0's pattern for
+# the acknowledge fields, and no file at all.
+HANDOFF_SDC_NEGATIVE := $(HANDOFF_SDC_WORK)/negative
+HANDOFF_SDC_FAULTS   := source_kept arrival_20ps other_corner budget_dropped pattern_kept missing
+HANDOFF_SDC_FAULT    := $(addprefix handoff-sdc-fault-,$(HANDOFF_SDC_FAULTS))
+
+.PHONY: $(HANDOFF_SDC_FAULT)
+handoff-sdc-negative:
+	mkdir -p $(HANDOFF_SDC_NEGATIVE) $(HANDOFF_SDC_LOGS)
+	rm -f $(HANDOFF_SDC_NEGATIVE)/*
+	sed '/^set_propagated_clock /a source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_OUT)/xcc_engine_func_ss.sdc \
+		> $(HANDOFF_SDC_NEGATIVE)/source_kept.sdc
+	awk '$$1 == "set" && $$2 == "core_late" {$$3 = sprintf("%.2f", $$3 + 20)} 1' $(HANDOFF_SDC_OUT)/xcc_engine_func_ss.sdc \
+		> $(HANDOFF_SDC_NEGATIVE)/arrival_20ps.sdc
+	sed '1s/, FF corner, /, SS corner, /' $(HANDOFF_SDC_OUT)/xcc_engine_func_ff.sdc > $(HANDOFF_SDC_NEGATIVE)/other_corner.sdc
+	sed '/^set_output_delay .* -min .* $$result_outputs$$/d' $(HANDOFF_SDC_OUT)/xcc_engine_func_ss.sdc \
+		> $(HANDOFF_SDC_NEGATIVE)/budget_dropped.sdc
+	sed 's/u_regs\*ack_/u_regs?ack_/g' $(HANDOFF_SDC_OUT)/xcc_engine_func_ss.sdc > $(HANDOFF_SDC_NEGATIVE)/pattern_kept.sdc
+	for fault in source_kept arrival_20ps budget_dropped pattern_kept; do \
+	    ! cmp -s $(HANDOFF_SDC_NEGATIVE)/$$fault.sdc $(HANDOFF_SDC_OUT)/xcc_engine_func_ss.sdc || exit 1; \
+	done
+	$(call handoff_sdc_reference,reference_negative,func,slow,$(HANDOFF_SDC_NEGATIVE)/reference.tcl)
+	$(HANDOFF_SDC_MAKE) $(HANDOFF_SDC_FAULT)
+	grep "^FAIL: line [0-9]* reads another file: source /opt/signoff/sdc.tcl" $(HANDOFF_SDC_NEGATIVE)/source_kept.log
+	grep "^STAND-ALONE TEXT PASS" $(HANDOFF_SDC_NEGATIVE)/arrival_20ps.log
+	grep "^FAIL: s_axis_tvalid setup: slack" $(HANDOFF_SDC_NEGATIVE)/arrival_20ps.log
+	grep "^FAIL: arrival core_late: " $(HANDOFF_SDC_NEGATIVE)/arrival_20ps.log
+	grep "^STAND-ALONE TEXT PASS" $(HANDOFF_SDC_NEGATIVE)/other_corner.log
+	grep "^FAIL: s_axis_tvalid setup: slack" $(HANDOFF_SDC_NEGATIVE)/other_corner.log
+	grep "^FAIL: m_axis_tdata\[0\] hold: timed under one set of constraints only" $(HANDOFF_SDC_NEGATIVE)/budget_dropped.log
+	grep "^STAND-ALONE TEXT PASS" $(HANDOFF_SDC_NEGATIVE)/pattern_kept.log
+	grep "^FAIL: a name matches nothing: .* 'u_regs?ack_rdata\*' not found" $(HANDOFF_SDC_NEGATIVE)/pattern_kept.log
+	grep "^FAIL: acknowledge_fields holds 0 objects" $(HANDOFF_SDC_NEGATIVE)/pattern_kept.log
+	grep "^FAIL: worst setup slack of the block" $(HANDOFF_SDC_NEGATIVE)/pattern_kept.log
+	grep "^FAIL: no constraints at" $(HANDOFF_SDC_NEGATIVE)/missing.log
+
+$(HANDOFF_SDC_FAULT): handoff-sdc-fault-%:
+	! $(call handoff_sdc_compare,$(HANDOFF_SDC_NEGATIVE)/$*.sdc,$(HANDOFF_SDC_NEGATIVE)/reference.tcl,$(HANDOFF_SDC_NEGATIVE)/$*.log)

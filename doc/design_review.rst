@@ -395,10 +395,14 @@ interface specification and applied by ``eco/tb.patch``.
        ``control_clk`` runs, so a framing error between runs is not taken,
        a write 1 to clear is lost, and ``irq`` follows a stale ``ERROR``.
      - serious
-     - The new flops take the ``CLK`` net of an ungated ``core_regs``
-       flop, such as the clock pin of ``u_regs/irq``, and the stage fails
-       when that net is behind an ``ICG``. The chain successor still gives
-       the ``SI`` and ``SE`` nets.
+     - A successor qualifies only when its ``CLK`` net reaches the ``clk``
+       port through buffers and inverters, and the new flop takes that
+       net with the ``SI`` and ``SE`` nets. The leaf of ``u_regs/irq`` was
+       tried first, but it left the shift path into a successor on another
+       leaf 4.6 ps short of hold at FF (61 ps of skew), so each new flop
+       shares its successor's leaf. The stage tests its clock trace on
+       ``u_regs/irq`` (ungated) and on a ``run_accum`` clock gate (gated)
+       before it is used.
      - a check on the ECO database that the clock pins of both new flops
        reach ``clk`` through buffers only; ``+test=framing`` on the ECO
        netlist with framing errors while no run is active

@@ -523,10 +523,127 @@ interrupt. The ports and pins are those of release 1.0.
   enabled, so such firmware must test bit 0 alone. Writing all ones to
   ``IRQ_ENABLE`` now enables ``ERROR`` as well, and writing all ones to
   ``IRQ_STATUS`` clears it.
+- The two new registers are scan flops in chains 1 and 2, which now hold
+  1,353 flops like chain 0, and 10,819 flops in all. Release 1.1's chain
+  order file (``xcc_engine_scan_chains.txt`` in its hand-off) gives their
+  places.
 - A core reset clears both enables, so firmware enables ``ERROR`` again
   after every ``rst_n``. An APB reset alone keeps the enables and
   ``ERROR``, and ``irq`` shows a pending source again once ``presetn`` has
   ended.
+
+Constraints in release 1.1
+==========================
+
+Release 1.0's constraints (``constraints/func.sdc`` and ``shift.sdc``, both
+sourcing ``common.sdc``) place every port budget against the mean clock
+arrival through the sign-off tool's helper. They source
+``/opt/signoff/sdc.tcl`` and call ``at_mean_arrival clk`` and
+``at_mean_arrival pclk``, which name the register whose clock arrival lies
+nearest the mean of all the clock's registers. A session that reads them
+must load that helper and set ``clock_tree_built`` to 1, or the budgets
+count from the ideal clock edge. In OpenSTA on the Verilog netlist they
+also lose the bound on the acknowledge fields (see below). On release
+1.0's ECO database the block then reads a setup slack of -787.8 ps at SS,
+at 33 endpoints in ``u_apb`` behind ``u_regs/ack_error`` and
+``u_regs/ack_rdata``, instead of +3.65 ps.
+
+Release 1.1 hands off constraints that stand alone, one file for each mode
+and corner. ``make handoff-sdc`` writes them from the release 1.1 ECO
+database into ``build/handoff/eco1/constraints``, each in an OpenROAD
+session with only its own corner loaded. All corners read the flow's one
+SPEF, because the kit has a single RC set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``xcc_engine_func_ss.sdc``
+     - ``xcc_engine_func_tt.sdc``
+     - ``xcc_engine_func_ff.sdc``
+   * - shift
+     - ``xcc_engine_shift_ss.sdc``
+     - ``xcc_engine_shift_tt.sdc``
+     - ``xcc_engine_shift_ff.sdc``
+
+The first line of each file names its generator, the database and SPEF it
+was measured on, the corner and the mode. The rest is the text of release
+1.0's mode and ``common.sdc``, with the helper replaced by four numbers and
+``set_propagated_clock [all_clocks]``, and with ``*`` for ``?`` in the cell
+and pin patterns of the crossings. The registers of ``core_regs`` have a
+``/`` inside their flat names (``u_regs/ack_rdata[0]$_SDFFCE_PP0P_``),
+which OpenSTA stores as two characters when it reads the Verilog netlist,
+so there release 1.0's ``u_regs?ack_rdata*`` matches nothing. The
+generator keeps a new pattern only where it selects exactly the objects of
+the old one in the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Clock
+     - Meaning
+   * - ``core_early``, ``core_late``
+     - ``clk``
+     - early and late arrival of the rising edge at the reference register's
+       clock pin, in ps from the block's ``clk`` pin
+   * - ``apb_early``, ``apb_late``
+     - ``pclk``
+     - the same for ``pclk``
+
+The reference register is the one that the helper picks at that corner and
+in that mode. Its arrival is taken through the propagated tree with the
+extracted wires and the 5% derates, so the early and late figures differ
+mainly by the derates. An input budget ``B`` becomes ``-max`` of ``B``
+plus the late arrival and ``-min`` of the early arrival, and an output
+budget ``B`` becomes ``-max`` of ``B`` less the late arrival and ``-min``
+of the early arrival taken negative. This is how OpenSTA times a budget
+against a ``-reference_pin``, so every port is timed as under release
+1.0's constraints with the helper. ``make handoff-sdc-check`` checks this at
+every corner and in both modes. It times release 1.0's constraints with the
+helper on the database in OpenROAD, and the file on the netlist and SPEF in
+OpenSTA alone, and fails on any port whose setup or hold slack differs by
+more than 0.5 ps, on the same for the block's worst and total slack, on a
+pattern that selects other objects, and on a file that reads another file
+or calls the helper.
+
+A chip's timing session uses the files as follows.
+
+- The block is loaded from its netlist (``xcc_engine.v``) and SPEF with the
+  Liberty of one corner, and the file of that corner and mode is read
+  after them with ``read_sdc``, with ``xcc_engine`` as the current design.
+  Only one corner is loaded in a session.
+- The file propagates both clocks. The numbers hold only with propagated
+  clocks and the block's own tree.
+- With a Liberty view in place of the netlist, the file is read after the
+  view and the kit's cell Liberty of the corner, in a session whose top
+  carries the block's pins under their own names. OpenSTA then warns that
+  the synchronizers, the held fields and the macros are not found, since a
+  view has no internal objects, and applies the drivers, loads and budgets
+  at the view's pins. The view's arcs count from the block's clock pins,
+  and so do the file's delays with the arrival added, but the view carries
+  no derates (see Timing views).
+- The file keeps release 1.0's two switches, so the session must not set
+  ``SCAN_ENABLE_FREE`` or ``TIMING_VIEW`` in its environment. It also sets
+  Tcl variables of its own at the global level (``mode``,
+  ``core_period``, the port groups and the four arrivals).
+
+In mode shift ``scan_en`` holds every clock gate's test enable at 1, and
+OpenSTA then passes no rising edge through the gate. The gated registers
+are left out of the mean and their port paths are untimed under both sets
+of constraints, so the shift files rest on the ungated registers and the
+check compares only the port paths that OpenSTA times (248 of 408 checks
+on release 1.0's ECO database, against 390 in mode func). Sign-off times
+the gated registers, which OpenSTA alone does not.
+
+The numbers belong to the database that the first line names. Any change
+to the block, whether an ECO, a new route or a new extraction, moves the
+tree's arrivals, so the files must then be written again by
+``make handoff-sdc`` and checked by ``make handoff-sdc-check``.
 
 Scan and test
 =============

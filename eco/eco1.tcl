@@ -98,10 +98,78 @@ proc eco_net {reference} {
     if {$net eq "NULL"} {
         error "ECO1: no net for $reference"
     }
+    if {$kind ne "new" && [dict exists $::eco_taps [$net getName]]} {
+        set net [$block findNet [dict get $::eco_taps [$net getName]]]
+    }
     return $net
 }
 
+# TAPS ON RELEASE NETS
+# A net of release 1.0 that the cones read is often buffered, and its
+# buffered copies carry the same value. The cones read the copy nearest to
+# core_regs among those whose driver has 50 ps of setup slack or more (else
+# the copy with the most), so the new loads stay off the read mux's address
+# paths. Read at their sources, the new loads took the read path of
+# ack_rdata[12] from +13.4 to -21.2 ps at SS after the route, 13 ps of it
+# on u_regs/cmd_addr[0].
+proc buffered_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies] && $index < 16} {incr index} {
+        foreach iterm [[lindex $copies $index] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [$master getName]]} continue
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
+                lappend copies $output
+            }
+        }
+    }
+    return $copies
+}
+
+proc driver_slack {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set pins [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction==output"]
+    if {[llength $pins] != 1} {
+        return ""
+    }
+    return [get_property $pins slack_max]
+}
+
+lassign [[$block findInst {u_regs/irq$_SDFF_PP0_}] getLocation] anchor_x anchor_y
+set ::eco_taps [dict create]
+foreach entry $eco_pins {
+    set reference [lindex $entry 2]
+    if {[lindex $reference 0] eq "new"} continue
+    set source [eco_net $reference]
+    if {[dict exists $::eco_taps [$source getName]]} continue
+    set best $source
+    set best_slack [driver_slack $source]
+    set best_distance 1e18
+    foreach copy [lrange [buffered_copies $source] 1 end] {
+        set slack [driver_slack $copy]
+        if {$slack eq ""} continue
+        lassign [[[$copy getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$best_slack eq "" || ($slack >= 50 && ($best_slack < 50 || $distance < $best_distance))
+            || ($best_slack < 50 && $slack > $best_slack)} {
+            set best $copy
+            set best_slack $slack
+            set best_distance $distance
+        }
+    }
+    dict set ::eco_taps [$source getName] [$best getName]
+    if {$best ne $source} {
+        puts [format "ECO1: %s read at its copy %s (driver slack %.1f ps, %.1f um from u_regs/irq)" [$source getName] \
+            [$best getName] $best_slack [ord::dbu_to_microns [expr {int($best_distance)}]]]
+    }
+}
+
 # NEW CELLS
+set old_net_loads [dict create]
 foreach entry $eco_cells {
     lassign $entry name master
     odb::dbInst_create $block [$db findMaster $master] $name
@@ -113,7 +181,30 @@ foreach entry $eco_pins {
         error "ECO1: no pin $pin on $name"
     }
     $iterm connect [eco_net $reference]
+    if {[lindex $reference 0] ne "new"} {
+        dict lappend old_net_loads [[$iterm getNet] getName] $iterm
+    }
 }
+
+# LOADS ON RELEASE NETS
+# Where the cones read a net of release 1.0 at two pins or more, one buffer
+# takes those pins, so that the old driver sees one new input. Without it
+# the new pins on u_regs/cmd_addr[1] cost its read paths 5 ps at SS.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set isolated 0
+dict for {name iterms} $old_net_loads {
+    if {[llength $iterms] < 2} continue
+    set buffer [odb::dbInst_create $block $buffer_master u_regs/eco1_load_$isolated]
+    set output [odb::dbNet_create $block u_regs/eco1_load_${isolated}_net]
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    incr isolated
+}
+puts "ECO1: $isolated load buffers on release nets that the cones read at two pins or more"
 
 # CHANGED NEXT STATE
 # The old D net keeps its driver, so gates that fed only the replaced cones
@@ -178,41 +269,48 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# CLOCK LEAF
-# The new registers must see every clk edge, as every register of core_regs
-# does, so they take the leaf of u_regs/irq, which reads them. A leaf that
-# a clock gate feeds would lose events and clears while the gate is shut.
-set clock_twin [$block findInst {u_regs/irq$_SDFF_PP0_}]
-set clock_leaf [[$clock_twin findITerm CLK] getNet]
-set net $clock_leaf
-while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        if {[llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "clk"} break
-        error "ECO1: clock leaf [$clock_leaf getName] is not driven from the clk port"
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-        error "ECO1: clock leaf [$clock_leaf getName] lies behind the clock gate [[$driver getInst] getName]"
-    }
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
+# CLOCK LEAVES
+# A new register must see every clk edge, as every register of core_regs
+# does, so its leaf must reach the clk port through buffers and inverters
+# only. A leaf behind a clock gate would lose events and clears while the
+# gate is shut.
+proc ungated_leaf {leaf} {
+    set net $leaf
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
         }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set inputs {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [lindex $inputs 0]
     }
-    if {[llength $inputs] != 1} {
-        error "ECO1: clock leaf [$clock_leaf getName] passes [[$driver getInst] getName], which has [llength $inputs] inputs"
-    }
-    set net [lindex $inputs 0]
 }
-puts "ECO1: new registers clocked from [$clock_leaf getName], the leaf of [$clock_twin getName], ungated to clk"
+foreach name {{u_regs/irq$_SDFF_PP0_} {u_accum/gather\[0\].u_gate_corr_lane.u_icg}} pin {CLK GCLK} expected {1 0} {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    if {[ungated_leaf $net] != $expected} {
+        error "ECO1: the clock trace gives [ungated_leaf $net] for [$net getName], expected $expected"
+    }
+}
 
-# SCAN ENABLE AND CHAINS
-# Each new flop goes into the chain ahead of the nearest clk flop whose own
-# predecessor is a clk flop too, in a chain that is a flop short, so that
-# the eight chains stay within one flop of each other. It takes that flop's
-# scan enable and SI net. The chain order file follows.
+# CLOCK, SCAN ENABLE AND CHAINS
+# Each new flop goes into the chain ahead of the nearest clk flop on an
+# ungated leaf whose own predecessor is a clk flop too, in a chain that is
+# a flop short, so that the eight chains stay within one flop of each
+# other. It takes that flop's leaf, scan enable and SI net, so the shift
+# path into the old flop keeps its skew. On the leaf of u_regs/irq the new
+# flop of chain 2 missed hold into its successor by 4.6 ps at FF, 61 ps of
+# skew. The chain order file follows.
 set chains {}
 set stream [open $::env(ECO1_CHAINS_IN)]
 while {[gets $stream line] >= 0} {
@@ -248,7 +346,7 @@ foreach register $new_registers {
         }
         lassign [$inst getLocation] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $best_distance && [ungated_leaf [[$inst findITerm CLK] getNet]]} {
             set best_distance $distance
             set best $line
         }
@@ -258,14 +356,14 @@ foreach register $new_registers {
     }
     lassign [split $best " "] chain position name clock
     set successor [$block findInst $name]
-    [$register findITerm CLK] connect $clock_leaf
+    [$register findITerm CLK] connect [[$successor findITerm CLK] getNet]
     [$register findITerm SE] connect [[$successor findITerm SE] getNet]
     set scan_in [[$successor findITerm SI] getNet]
     [$successor findITerm SI] disconnect
     [$register findITerm SI] connect $scan_in
     [$successor findITerm SI] connect [[$register findITerm QN] getNet]
-    puts [format "ECO1: %s in chain %d ahead of %s (%.1f um away)" [$register getName] $chain $name \
-        [ord::dbu_to_microns $best_distance]]
+    puts [format "ECO1: %s in chain %d ahead of %s (%.1f um away), clock leaf %s" [$register getName] $chain $name \
+        [ord::dbu_to_microns $best_distance] [[[$register findITerm CLK] getNet] getName]]
 
     set renumbered {}
     foreach line $chains {
