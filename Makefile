@@ -488,16 +488,23 @@ own-route-negative:
 # Release 1.0's RTL, model and benches stay as they are. Revision 2 is a set
 # of patches in eco/ (rtl.patch, model.patch, tb.patch), which make applies
 # to a copy of rtl/, model/ and tb/ under build/eco1/src. The copy is made
-# anew on every call, so it always follows the committed patches.
+# anew on every call, so it always follows the committed patches, and it
+# replaces the old one only when they differ, so that a sign-off run that
+# reads the old one is not disturbed.
 ECO1_SRC     := build/eco1/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco1-src
 eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb $(ECO1_SRC)/
-	for p in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$p || exit 1; done
+	rm -rf $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new
+	cp -r rtl model tb $(ECO1_SRC).new/
+	for p in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new --no-backup-if-mismatch < $$p || exit 1; done
+	if diff -r -q $(ECO1_SRC).new $(ECO1_SRC) > /dev/null 2>&1; then \
+	    rm -rf $(ECO1_SRC).new; \
+	else \
+	    rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); \
+	fi
 
 # Synthesis of the patched RTL with the settings of release 1.0, in a work
 # folder of its own. Its netlist is the source of the ECO's new cells and the
@@ -532,8 +539,9 @@ eco1-cones: eco1-synth
 		--registers $(foreach register,$(ECO1_REGISTERS),'$(register)') > $(ECO1_CONES)
 
 # The ECO stage on release 1.0's routed database (eco/eco1.tcl) writes the
-# fill stage of the variant "eco1", and the flow's final report and GDS
-# merge finish it. The new chain order file lies beside its reports. It runs
+# fill stage of the variant "eco1" and its extraction, the setup fix
+# (eco/eco1_setup.tcl) swaps threshold flavours on it, and the flow's final
+# report and GDS merge finish it. The new chain order file lies beside its reports. It runs
 # again only when the release database, the script or the cones change.
 ECO1_RESULTS := $(FLOW_WORK)/results/asap7/xcc_engine/eco1
 ECO1_REPORTS := $(FLOW_WORK)/reports/asap7/xcc_engine/eco
@@ -543,13 +551,14 @@ ECO1_STAGE   := $(FLOW_WORK)/stamps/eco1/8
 .PHONY: eco1
 eco1: eco eco1-cones
 	mkdir -p $(dir $(ECO1_STAGE))
-	cat $(ECO_STAMP) eco/eco1.tcl $(ECO1_CONES) | sha256sum > $(ECO1_STAGE).new
+	cat $(ECO_STAMP) eco/eco1.tcl eco/eco1_setup.tcl $(ECO1_CONES) | sha256sum > $(ECO1_STAGE).new
 	if cmp -s $(ECO1_STAGE).new $(ECO1_STAGE) && [ -f $(ECO1_RESULTS)/6_final.gds ]; then \
 	    echo "eco1: inputs unchanged, kept"; \
 	else \
 	    rm -rf $(ECO1_RESULTS) $(ECO1_STAGE) && \
 	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=8_eco1 \
 	        ECO1_CONES=$(ECO1_CONES) ECO1_CHAINS_IN=$(OWN_CHAINS) ECO1_CHAINS_OUT=$(ECO1_CHAINS) && \
+	    $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=eco/eco1_setup.tcl RUN_LOG_NAME_STEM=8_eco1_setup && \
 	    $(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds && \
 	    mv $(ECO1_STAGE).new $(ECO1_STAGE); \
 	fi
@@ -576,6 +585,14 @@ handoff-eco1: eco1
 	cp $(ECO1_RESULTS)/6_final.spef $(HANDOFF_ECO1)/xcc_engine.spef
 	cp $(ECO1_CHAINS) $(HANDOFF_ECO1)/xcc_engine_scan_chains.txt
 	$(MAKE) --no-print-directory handoff-sdc
+
+# The routed layout round the ECO's new cells, which are selected.
+PICTURE_ECO1 ?= build/eco1_layout.jpg
+
+.PHONY: picture-eco1
+picture-eco1:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_PNG=$(PICTURE_ECO1) \
+		PICTURE_CELLS='u_regs/eco1_* u_regs/error_*' openroad -no_init -exit scripts/eco1_picture.tcl
 
 .PHONY: views-eco1
 views-eco1:

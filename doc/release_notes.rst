@@ -11,10 +11,48 @@ constrain, reset and test them is in the integration notes, and the
 threshold mix and throughput are in the threshold mix and throughput
 report.
 
-Status
-======
+Release 1.1
+===========
 
-``make signoff`` of run r17, from a fresh clone with an empty build folder,
+Release 1.1 is release 1.0 with the error interrupt of interface revision
+2, made as a functional ECO on release 1.0's ECO database (run r19). Its
+views are committed under ``views/eco1/``. The sections after this one
+describe release 1.0, which stands as it was and is still rebuilt by
+``make signoff``.
+
+Changes
+-------
+
+- ``IRQ_STATUS`` bit 1 ``ERROR`` is set by every event that sets, or sets
+  again, one of the sticky ``STATUS`` bits 13:8, and is cleared by writing
+  1 to it. ``IRQ_ENABLE`` bit 1 enables it onto ``irq``. ``ID`` reads
+  0x58434302. The interface specification (Interrupt) gives the outcomes
+  where an event, a clear and a reset meet, and the order of clears.
+- Ports, pins, pin order and outline are release 1.0's, and no cell of
+  release 1.0 was moved or removed (sign-off's ``frozen`` group). The LEF
+  abstract differs from release 1.0's only in its first line.
+- Two scan flops join chains 1 and 2, which now hold 1,353 flops like chain
+  0 (10,819 in all), and release 1.1's chain order file gives their places.
+- The constraints handed off with release 1.1 stand alone: the clock
+  arrivals that the port budgets count from are numbers for each mode and
+  corner, written by ``make handoff-sdc`` from the ECO database
+  (integration notes, Constraints in release 1.1).
+
+ECO
+---
+
+``make eco1`` resynthesizes the patched RTL with release 1.0's settings
+and takes the fan-in cones of the five registers that revision 2 adds or
+changes into release 1.0's ECO database. It adds 320 cells (302 gates of
+the cones, two scan flops and 16 load buffers) in free sites beside
+``core_regs``, each new flop on the ungated clock leaf of its chain
+successor, and routes the new and changed nets incrementally with no
+router violation. The route left -21.4 ps of setup on read paths of
+``core_regs`` beside the new cells, and 16 cells of those paths were
+swapped from RVT to their LVT twins, which have the same footprint. The
+run record is ``runs/r19_eco1.rst``.
+
+, from a fresh clone with an empty build folder,
 ended ``SIGNOFF PASS`` (27 groups), and every own script passed (scan
 shift, four-state reset, threshold mix, clock figures, router count after
 the ECO route). ``signoff run signoff/xcc_engine.toml --release`` on the

@@ -544,9 +544,17 @@ puts "ECO1: router violations after the route: $router_violations"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-
-estimate_parasitics -global_routing
-slack_summary "after, global-route parasitics"
-
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
+
+# EXTRACTION
+# The routed design is extracted for the setup fix that follows
+# (eco/eco1_setup.tcl). Extraction drops the router's patches from the
+# database in memory, so the database is written first and never after.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco1_routed.spef
+foreach scene [sta::scenes] {
+    read_spef -corner $scene $results/eco1_routed.spef
+}
+slack_summary "after the route, extracted"

@@ -122,8 +122,29 @@ in `signoff/pending`.
   stacked at exactly that pitch have their pins off the chip's M4 grid. A
   pitch of 86.688 um (1,806 tracks) keeps every copy on it
   (doc/integration.rst).
-- The constraints call `at_mean_arrival` from the sign-off command's SDC
-  helper, so the chip must load that helper or replace it.
+- Release 1.0's constraints call `at_mean_arrival` from the sign-off
+  command's SDC helper, so the chip must load that helper or replace it.
+  Read in OpenSTA on the Verilog netlist, their patterns
+  `u_regs?ack_rdata*` and `u_regs?ack_error*` also match nothing, which
+  drops the bound on the acknowledge fields (setup -787.8 ps at SS in
+  `u_apb` instead of +3.65 ps). Release 1.1's constraints give the
+  arrivals as numbers and widen those patterns (`make handoff-sdc-check`).
+- Release 1.1's setup margin at SS is +1.17 ps (`u_regs/ack_rdata[30]`),
+  against +3.65 ps in release 1.0. The ECO's route moved wires of release
+  nets beside the new cells and left -21.4 ps on the read mux of
+  `core_regs`, which 16 swaps from RVT to LVT recovered; placement
+  estimates had shown no loss.
+- The ECO takes in the resynthesized cones whole: 302 gates, most of them
+  a second read mux for `ack_rdata[0]` and `ack_rdata[1]`, where a patch to
+  the old next-state logic would take a few gates. The replaced cones of
+  release 1.0 stay in place with no load.
+- The exact-cycle cases of revision 2 (an event and its clear in one cycle,
+  each of the six sources alone) are tested only by `tb/unit/apb_regs_tb.v`
+  on the patched copy (`make eco1-unit`, in CI); sign-off's mutants and
+  coverage use the top-level bench, which cannot align them. The
+  generated case summaries under `tests/cases` still give release 1.0's
+  `IRQ_STATUS`, and the patched bench derives `ERROR` from the sticky
+  bits.
 - The fakeram and fakeregfile macros are empty in the GDS, as the kit
   ships them.
 - Two mutants survive the top-level bench within the bars of `signoff`,
@@ -170,8 +191,11 @@ with scan (15 threads), followed by the flow checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff
 run --early` on the placed database and the floorplan and scan check. The other
 is the model's self-checks and the generators' checks, then the unit benches
-under `tb/unit` (`make unit`, Icarus) beside `signoff run
+under `tb/unit` (`make unit`, Icarus) and the same benches on release 1.1's
+patched copy (`make eco1-unit`) beside `signoff run
 signoff/xcc_engine.toml --only lock,design,bench,mutants,coverage` (12 cores).
+Release 1.1's function groups (`make eco1-function`, about seven minutes on
+four cores) run at its sign-off, not in CI.
 `.ci/run` installs what is missing, calls it and prints the time it took.
 
 ## Building
@@ -180,8 +204,15 @@ signoff/xcc_engine.toml --only lock,design,bench,mutants,coverage` (12 cores).
 |---|---|
 | `make place` (also `synth`, `floorplan`, `cts`, `route`, `finish`) | the flow up to that stage in `build/flow`; each stage restarts only when its inputs changed in content |
 | `make eco` | the ECO stage on the routed database, then the final report and GDS of the `eco` variant |
-| `make handoff` | GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and constraints in `build/handoff` |
-| `make signoff` | all of the above from a clean checkout, `signoff run --record` (writes `runs/signoff.csv`), and the own scripts |
+| `make handoff` | GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and constraints in `build/handoff` (release 1.0, `make handoff-base`) and in `build/handoff/eco1` (release 1.1) |
+| `make signoff` | both releases from a clean checkout: `make signoff-base` (release 1.0's stages, hand-off, `signoff run --record` and the own scripts) and then `make signoff-eco1` (release 1.1's ECO, hand-off, `signoff run signoff/xcc_engine_eco1.toml --record` and `make own-checks-eco1`) |
+| `make eco1-src`, `make eco1-synth` | release 1.1's RTL, model and benches, patched from `eco/*.patch` into `build/eco1/src`, and their synthesis with release 1.0's settings |
+| `make eco1` | the functional ECO on release 1.0's ECO database (`eco/eco1.tcl`, then the setup fix `eco/eco1_setup.tcl`), its final report and GDS |
+| `make handoff-eco1`, `make views-eco1` | release 1.1's views in `build/handoff/eco1` with its stand-alone constraints; committed copies under `views/eco1/` |
+| `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-negative` | the stand-alone constraints for each mode and corner; their port slacks against release 1.0's constraints with the sign-off helper; the check on five doctored files |
+| `make own-checks-eco1` | the own scripts on the ECO database and the patched RTL, the floorplan and scan check, and `make handoff-sdc-check` |
+| `make eco1-unit`, `make eco1-function` | the unit benches and the function groups of `signoff/xcc_engine_eco1.toml` on the patched copy |
+| `make picture-eco1` | the routed layout round the ECO's new cells |
 | `make own-checks`, `make own-negative` | scan shift and four-state netlist simulations, Vt mix, clock figures, the router's own count after the ECO route; and each of them on a planted fault |
 | `make zone-split` | outline and zone split from the synthesized areas |
 | `make picture` | layout picture of a database |
