@@ -702,10 +702,13 @@ netlist and checks it at the outputs.
 Views
 =====
 
-``make handoff`` writes these into ``build/handoff``, and ``make views``
-copies the LEF and the Liberty views to ``views/``, where they are kept
-with the sources. All come from the ECO database of the run that is handed
-off.
+``make handoff`` writes these into ``build/handoff`` for release 1.0 and
+into ``build/handoff/eco1`` for release 1.1. ``make views`` and ``make
+views-eco1`` copy the LEF and the Liberty views to ``views/`` and
+``views/eco1/``, where they are kept with the sources. All come from the
+ECO database of the release. Release 1.1 hands off the same files, except
+that its constraints are the six stand-alone files of Constraints in
+release 1.1.
 
 .. list-table::
    :header-rows: 1

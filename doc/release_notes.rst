@@ -38,6 +38,57 @@ Changes
   corner, written by ``make handoff-sdc`` from the ECO database
   (integration notes, Constraints in release 1.1).
 
+Status
+------
+
+On run r19's build folder, ``signoff run signoff/xcc_engine_eco1.toml
+--record`` ended ``SIGNOFF PASS`` (30 groups, ``frozen`` and ``equiv``
+among them), ``--release`` ended ``SIGNOFF PASS`` (31 groups), and every
+own script passed on the ECO database (scan shift through the eight
+chains, four-state reset on the netlist and the patched RTL, threshold
+mix, clock figures, router count, the floorplan and scan check, and the
+stand-alone constraints against release 1.0's). Release 1.0 was rebuilt in
+the same run, byte-identical in its views, and ended ``SIGNOFF PASS``
+again. One ``make signoff`` from a fresh clone through both levels has not
+been run (``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.1
+   * - Core clock at SS, routed
+     - 889 ps, setup met
+     - WNS +1.17 ps, TNS 0
+   * - Setup at TT and FF, and in mode shift
+     - no miss
+     - +135.3 and +205.4 ps; shift +276.0 ps or more
+   * - Hold at SS, TT and FF
+     - no miss
+     - +18.2, +13.3 and +5.4 ps
+   * - Clock skew and insertion delay (``clk`` flops, SS)
+     - 60 ps and 650 ps
+     - 52.2 ps and 564.3 ps (FF 40.9 and 347.9 ps)
+   * - Registers on port paths (SS)
+     - within 44.5 ps of the mean
+     - ``clk`` 17.8 ps, ``pclk`` 12.2 ps
+   * - Clock pin slew at TT
+     - 60 ps
+     - 46.7 ps
+   * - Static drop
+     - 3% per rail
+     - VDD 1.89% (estimate)
+   * - Power at TT, workload
+     - none
+     - 97.46 mW (estimate)
+   * - Cells moved and removed by the ECO
+     - 0
+     - 0 (320 added, 16 resized, 477 nets rerouted)
+
+Every other figure of release 1.0's table below holds for release 1.1 as
+well (sign-off record, rows ``xcc_engine_eco1`` of ``runs/signoff.csv``).
+
 ECO
 ---
 
@@ -51,6 +102,25 @@ router violation. The route left -21.4 ps of setup on read paths of
 ``core_regs`` beside the new cells, and 16 cells of those paths were
 swapped from RVT to their LVT twins, which have the same footprint. The
 run record is ``runs/r19_eco1.rst``.
+
+Known weaknesses of release 1.1
+-------------------------------
+
+- The setup margin at SS is +1.17 ps, against +3.65 ps in release 1.0,
+  after the 16 swaps. The ECO's route moved release wires, which
+  placement estimates did not show.
+- The ECO takes in the resynthesized cones whole (302 gates, mostly a
+  second read mux for two bits of the read data), and the replaced cones
+  stay in place with no load.
+- The exact-cycle cases of revision 2 are tested by the unit bench of the
+  register file only, which sign-off's mutants and coverage do not use.
+- In mode shift the stand-alone constraints rest on the ungated registers,
+  since OpenSTA passes no edge through a clock gate whose test enable is
+  held at 1, and 160 of 408 port checks are untimed under both sets.
+- ``ERROR`` is set again by every event, so a run of repeated events (a
+  saturated bin updated in every cycle) keeps it set while it lasts. The
+  interface specification (Firmware use) gives the workaround.
+
 
 , from a fresh clone with an empty build folder,
 ended ``SIGNOFF PASS`` (27 groups), and every own script passed (scan

@@ -199,6 +199,28 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router, ECO route by the router's count, and sign-off DRC)
      - 82,385
      - 346.7 x 86.7
+   * - r19
+     - 0b12d14
+     - as r15
+     - release 1.0 rebuilt on a new machine from an empty build folder: routed, ECO, hand-off, whole sign-off, own scripts (r19_eco1.rst)
+     - +3.65 after the ECO (sign-off, SS), as r17
+     - 0
+     - 0 (sign-off, every corner and mode)
+     - 
+     - 0
+     - 82,385
+     - 346.7 x 86.7
+   * - r19 ECO
+     - eco/rtl.patch, ECO c2f2205
+     - patched RTL, as r15
+     - functional ECO of release 1.1 on r19's ECO database, hand-off, whole sign-off and release run, own scripts (r19_eco1.rst)
+     - +1.17 (sign-off, SS)
+     - 0
+     - 0 (sign-off, every corner and mode)
+     - 
+     - 0 (router and sign-off DRC)
+     - 81,834
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -241,4 +263,10 @@ database.
 Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.rst``,
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
-``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``.
+``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
+``r19_eco1.rst``.
+
+Run r19 rebuilt release 1.0 on a new machine with the same figures and
+byte-identical views, and made release 1.1 by a functional ECO on it.
+Both levels ended ``SIGNOFF PASS``, and ``signoff.csv`` holds the rows of
+both.

@@ -19,3 +19,23 @@ xcc_engine,setup_slack_ns,0.00365
 xcc_engine,synth_cells,82385
 xcc_engine,timed_endpoints,45320
 xcc_engine,wire_length_um,411489
+xcc_engine_eco1,bench_conflict_cycles,236
+xcc_engine_eco1,bench_frame_cycles,8251
+xcc_engine_eco1,bench_readout_cycles,1536
+xcc_engine_eco1,bench_transform_stall_cycles,0
+xcc_engine_eco1,bench_workload_frames,4
+xcc_engine_eco1,bench_xform_cycles,4596
+xcc_engine_eco1,cell_area_um2,12180.6
+xcc_engine_eco1,core_area_um2,29344.2
+xcc_engine_eco1,die_area_um2,30051.4
+xcc_engine_eco1,die_aspect,4.00062
+xcc_engine_eco1,excepted_endpoints,348
+xcc_engine_eco1,exceptions,22
+xcc_engine_eco1,hold_slack_ns,0.005398
+xcc_engine_eco1,max_delays_ns,0.889
+xcc_engine_eco1,period_ns,0.889
+xcc_engine_eco1,power_mw,97.4598
+xcc_engine_eco1,setup_slack_ns,0.001173
+xcc_engine_eco1,synth_cells,81834
+xcc_engine_eco1,timed_endpoints,45328
+xcc_engine_eco1,wire_length_um,414822

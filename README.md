@@ -20,23 +20,92 @@ accumulator east of it, beside the result and APB pins.
 
 ## Status
 
-**Run r17 ended `SIGNOFF PASS` with every own script passing.** r17 was
-`make signoff` from a fresh clone of commit 543275c with an empty build
-folder and an empty home folder, on eight threads; its ECO stage ran the
-script of commit 19cf562 (clock leaf balance), pulled in before the ECO
-began. Run r18, `make signoff` from a fresh clone of 97b848e on eight
-threads with empty build and home folders, rebuilt the same database: its
-ECO log, netlist, LEF, Liberty views and scan chain order are byte-identical
-to r17's, its SPEF differs only in the date line and its GDS only in the
-time stamps, and its sign-off ended `SIGNOFF PASS` (28 groups) with the same recorded figures (`runs/signoff.csv`). Its own scripts were still running at this landing and have no result. The views committed under `views/`
-are r17's (commit 9cb2822) and pass sign-off's `rebuilt` check.
+**Release 1.1 (interface revision 2, the error interrupt) ended `SIGNOFF
+PASS` at the level `xcc_engine_eco1` with every own script passing, and
+release 1.0 was rebuilt and ended `SIGNOFF PASS` again.** Both come from
+run r19, on a new machine with an empty build folder and eight threads:
+release 1.0's stages from the committed sources of 0b12d14 (unchanged
+since), then the ECO of commit c2f2205 (`eco/`), in this session's
+checkout. r19 ran the same make targets that `make signoff` runs
+(`make eco`, `handoff-base`, `eco1`, `handoff-eco1`, `views-eco1`), but as
+separate calls with work in between, and not from a fresh clone.
 
-Run r16, continued from its stamped stages with the same ECO script, gave
-the same recorded figures (`runs/signoff.csv`) and byte-identical views. Before the clock leaf balance, r16's
-first ECO passed sign-off but missed the own clock skew target: 66.6 ps at
-SS, from four u_xform leaves 12 ps and more before every other leaf on the
-routed wires. The ECO now delays every clk leaf more than 50 ps before the
-latest flop by one LVT buffer (54 leaves), which gave 49.6 ps.
+- Release 1.0 (r19): LEF and Liberty views byte-identical to `views/`,
+  `SIGNOFF PASS` (29 groups) with `runs/signoff.csv` unchanged, every own
+  script passing.
+- Release 1.1 (r19): `signoff run signoff/xcc_engine_eco1.toml --record`
+  ended `SIGNOFF PASS` (30 groups, `frozen` and `equiv` among them) and
+  `make own-checks-eco1` passed, and `signoff run
+  signoff/xcc_engine_eco1.toml --release` on the same build folder ended
+  **`SIGNOFF PASS`** (31 groups, the figures compared with the record).
+- Open: one clean `make signoff` from a fresh clone through both levels
+  has not been run; r19 is the nearest (row `fresh_clone_both_levels` in
+  `signoff/pending`).
+
+Run r18, `make signoff` from a fresh clone of 97b848e on eight threads
+with empty build and home folders, had rebuilt r17's database: its ECO
+log, netlist, LEF, Liberty views and scan chain order are byte-identical
+to r17's, its SPEF differs only in the date line and its GDS only in the
+time stamps, and its sign-off ended `SIGNOFF PASS` with the same recorded
+figures.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with interface revision 2: `IRQ_STATUS` bit 1
+`ERROR`, set by every event that sets or sets again a sticky `STATUS` bit
+and cleared by writing 1, `IRQ_ENABLE` bit 1 to enable it onto `irq`, and
+`ID` 0x58434302. It was made as a functional ECO on release 1.0's ECO
+database, as the statement of work asks, without editing any of release
+1.0's RTL, benches, model, constraints, flow scripts or make targets. The
+RTL, model and bench changes are patches in `eco/`, which make applies to a
+copy under `build/eco1/src`.
+
+- Built from: commit c2f2205 (`eco/`, `make eco1`) on r19's release 1.0
+  database. Views: `views/eco1/`, commit c2f2205, which pass sign-off's
+  `rebuilt` check.
+- The ECO added 320 cells (302 gates of the resynthesized cones, two scan
+  flops, 16 load buffers) in free sites beside `core_regs`, moved or
+  removed none, swapped 16 read-mux cells from RVT to LVT, and rerouted
+  477 nets with no router violation (`runs/r19_eco1.rst`). Ports, pins,
+  pin order, outline and placement are kept (`frozen`).
+- The new flops are scan flops on ungated `clk` leaves, in chains 1 and 2,
+  which now hold 1,353 flops like chain 0 (10,819 in all).
+- The hand-off constraints stand alone: `make handoff-sdc` writes the clock
+  arrivals as numbers for each mode and corner, and `make
+  handoff-sdc-check` matched every port slack to release 1.0's constraints
+  with the sign-off helper within 0.5 ps.
+
+![ECO routed round core_regs](runs/r19_eco1_routed.jpg)
+
+The picture (`make picture-eco1`) is r19's routed ECO database round the
+new cells, which are selected (yellow outlines): two groups in the south
+bank channels either side of a bank buffer, where `core_regs` lies.
+
+| Target | Specification | Release 1.0 (r19 = r17) | Release 1.1 (r19) | Source |
+|---|---|---|---|---|
+| Core clock at SS, routed | 889 ps | WNS +3.65 ps | WNS +1.17 ps, TNS 0 | `signoff` |
+| Setup at TT and FF | no miss | +135.3 / +204.9 ps | +135.3 / +205.4 ps func, +276.0 ps or better shift | `signoff` |
+| Hold, func and shift | no miss | +17.4 / +12.8 / +5.7 ps | +18.2 ps SS, +13.3 ps TT, +5.4 ps FF | `signoff` |
+| Clock pin slew at TT | 60 ps | 46.7 ps | 46.7 ps | `signoff` |
+| Clock skew and insertion (clk flops, SS) | 60 ps and 650 ps | 49.6 and 564.5 ps | 52.2 and 564.3 ps (FF 40.9 and 347.9 ps) | `scripts/clock_figures.tcl` |
+| Port registers (clk, SS) | within 44.5 ps of the mean | 16.9 ps | 17.8 ps (pclk 12.2 ps) | `signoff` |
+| Static IR drop | 3% per rail | 1.89% | 1.89% | `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, RVT 80.7% | SLVT 0.1%, RVT 80.6% | own Vt check |
+| DRC, LVS, router count | clean, 0 | clean, 0 | clean, 0 | `signoff`, `make own-route` |
+| Scan shift, reset X | pass | 8 chains of 1,352 to 1,353 | 8 chains of 1,352 to 1,353 (10,819 flops) | own netlist benches |
+| Power at TT (estimate) | none | 97.45 mW | 97.46 mW | `signoff` |
+| Frame intake, stall, readout, transform | 8,600 cycles, 0, about 1,536, one frame | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | bench `+test=workload` |
+| Cells | about 50,000; 100,000 locked | 82,385 at synthesis, 88,637 placed | 81,834 at synthesis of the patched RTL, 88,957 placed | `signoff` |
+| ECO goals | cells moved 0, cells removed 0 | | 0 and 0; 320 added, 16 resized, 477 nets rerouted | `signoff` `frozen`, goals |
+| Wire | no overflow, no violation | 411,489 um | 414,822 um, 0 violations | `signoff` |
+
+Release 1.1's sign-off figures are from the `--record` run on r19's build
+folder (`runs/signoff.csv`, rows `xcc_engine_eco1`); release 1.0's are r17's
+and were repeated exactly by r19. The release note
+([doc/release_notes.rst](doc/release_notes.rst)) has a release 1.1
+section, the integration notes list the register change and the new
+constraints, and the interface specification and the specification are at
+revision 2.
 
 ## Release 1.0
 
@@ -209,7 +278,7 @@ four cores) run at its sign-off, not in CI.
 | `make eco1-src`, `make eco1-synth` | release 1.1's RTL, model and benches, patched from `eco/*.patch` into `build/eco1/src`, and their synthesis with release 1.0's settings |
 | `make eco1` | the functional ECO on release 1.0's ECO database (`eco/eco1.tcl`, then the setup fix `eco/eco1_setup.tcl`), its final report and GDS |
 | `make handoff-eco1`, `make views-eco1` | release 1.1's views in `build/handoff/eco1` with its stand-alone constraints; committed copies under `views/eco1/` |
-| `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-negative` | the stand-alone constraints for each mode and corner; their port slacks against release 1.0's constraints with the sign-off helper; the check on five doctored files |
+| `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-negative` | the stand-alone constraints for each mode and corner; their port slacks against release 1.0's constraints with the sign-off helper; the check on six doctored files |
 | `make own-checks-eco1` | the own scripts on the ECO database and the patched RTL, the floorplan and scan check, and `make handoff-sdc-check` |
 | `make eco1-unit`, `make eco1-function` | the unit benches and the function groups of `signoff/xcc_engine_eco1.toml` on the patched copy |
 | `make picture-eco1` | the routed layout round the ECO's new cells |
@@ -222,8 +291,14 @@ four cores) run at its sign-off, not in CI.
 | `make ir-sources` | the drop on VDD at SS with OpenSTA's default activity, for each source type of `analyze_power_grid` |
 | `make views` | committed copies of the LEF and Liberty views under `views/` |
 
-`make signoff` from a fresh clone took 199 minutes on eight threads in run
-r13, about 110 minutes of it to the routed database. In run r15, with no
+`make signoff` for release 1.0 alone from a fresh clone took 199 minutes
+on eight threads in run r13 and 265 minutes in run r18 (commit 0b12d14).
+On r19's machine release 1.0's stages to its ECO database took 89 minutes
+(detailed route 20 minutes) and its sign-off 37 minutes on seven cores;
+release 1.1's ECO took 22 minutes, its hand-off 7 and its sign-off 27
+minutes on eleven cores beside the own scripts. A whole `make signoff` of
+both levels has not been timed; from these parts it would take about three
+hours on such a machine and over five on r18's. In run r15, with no
 non-default rule on the clock nets, detailed routing took 56 minutes and
 14.5 GB (29.4 GB in r13), and the run reached the ECO in 155 minutes on a
 machine shared with other runs. Run r17 reached the ECO in about 2 h 20 min
