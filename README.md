@@ -131,8 +131,9 @@ threshold mix and throughput report
 [doc/vt_throughput.rst](doc/vt_throughput.rst); all three carry r17's
 figures.
 
-Every view is rebuilt from a checkout with `make signoff` (about three
-hours on eight threads), which ends with `make handoff` writing the GDS,
+Every view is rebuilt from a checkout with `make signoff` (199 to 265
+minutes for release 1.0 alone on eight threads in runs r13 and r18; see
+Building), which writes with `make handoff` the GDS,
 LEF, the three Liberty views, netlist, SPEF, constraints and scan chain
 order to `build/handoff`. `make views` then copies the LEF and Liberty
 views to `views/`, where sign-off's `rebuilt` check holds them equal to
