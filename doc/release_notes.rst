@@ -49,8 +49,15 @@ chains, four-state reset on the netlist and the patched RTL, threshold
 mix, clock figures, router count, the floorplan and scan check, and the
 stand-alone constraints against release 1.0's). Release 1.0 was rebuilt in
 the same run, byte-identical in its views, and ended ``SIGNOFF PASS``
-again. One ``make signoff`` from a fresh clone through both levels has not
-been run (``signoff/pending``).
+again. Run r20 then ran one ``make signoff`` in a fresh clone of commit
+cdfe06b, with empty build and home folders: release 1.0 and release 1.1
+both ended ``SIGNOFF PASS`` (28 and 29 groups; the lock group has nothing
+to compare in a clone's folder and passes in the working checkout), every
+own script passed on both databases, the recorded figures were r19's
+exactly, and both levels' views, netlists, chain orders and stand-alone
+constraints were byte-identical to r19's. The whole run took 201.5
+minutes on eight threads (``runs/r20_fresh_clone.rst``), and ``--release``
+on its build folder ended ``SIGNOFF PASS`` (31 groups).
 
 .. list-table::
    :header-rows: 1

@@ -221,6 +221,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router and sign-off DRC)
      - 81,834
      - 346.7 x 86.7
+   * - r20
+     - cdfe06b
+     - as r19, and the patched RTL as r19 ECO
+     - ``make signoff`` from a fresh clone through both levels: release 1.0's stages, ECO, hand-off, whole sign-off, own scripts, then release 1.1's ECO, hand-off, whole sign-off, own scripts; release run of 1.1 (r20_fresh_clone.rst)
+     - +3.65 (1.0) and +1.17 (1.1), sign-off, SS, as r19
+     - 0
+     - 0 (sign-off, every corner and mode)
+     - 
+     - 0 (router and sign-off DRC)
+     - 82,385 (1.0), 81,834 (1.1)
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -264,9 +275,14 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
-``r19_eco1.rst``.
+``r19_eco1.rst``, ``r20_fresh_clone.rst``.
 
 Run r19 rebuilt release 1.0 on a new machine with the same figures and
 byte-identical views, and made release 1.1 by a functional ECO on it.
 Both levels ended ``SIGNOFF PASS``, and ``signoff.csv`` holds the rows of
 both.
+
+Run r20 was one ``make signoff`` from a fresh clone of cdfe06b through both
+levels, in 201.5 minutes. It ended ``SIGNOFF PASS`` at both, with every
+own script passing, left ``signoff.csv`` unchanged and rebuilt both
+levels' views byte-identical.

@@ -22,25 +22,36 @@ accumulator east of it, beside the result and APB pins.
 
 **Release 1.1 (interface revision 2, the error interrupt) ended `SIGNOFF
 PASS` at the level `xcc_engine_eco1` with every own script passing, and
-release 1.0 was rebuilt and ended `SIGNOFF PASS` again.** Both come from
-run r19, on a new machine with an empty build folder and eight threads:
-release 1.0's stages from the committed sources of 0b12d14 (unchanged
-since), then the ECO of commit c2f2205 (`eco/`), in this session's
-checkout. r19 ran the same make targets that `make signoff` runs
-(`make eco`, `handoff-base`, `eco1`, `handoff-eco1`, `views-eco1`), but as
-separate calls with work in between, and not from a fresh clone.
+release 1.0 was rebuilt and ended `SIGNOFF PASS` again, both in one `make
+signoff` from a fresh clone.** Run r20 was that `make signoff`, in a fresh
+clone of commit cdfe06b with empty build and home folders and eight threads
+for the flow. It ended with exit status 0 after 201.5 minutes
+(`runs/r20_fresh_clone.rst`):
 
-- Release 1.0 (r19): LEF and Liberty views byte-identical to `views/`,
-  `SIGNOFF PASS` (29 groups) with `runs/signoff.csv` unchanged, every own
-  script passing.
-- Release 1.1 (r19): `signoff run signoff/xcc_engine_eco1.toml --record`
-  ended `SIGNOFF PASS` (30 groups, `frozen` and `equiv` among them) and
-  `make own-checks-eco1` passed, and `signoff run
-  signoff/xcc_engine_eco1.toml --release` on the same build folder ended
-  **`SIGNOFF PASS`** (31 groups, the figures compared with the record).
-- Open: one clean `make signoff` from a fresh clone through both levels
-  has not been run; r19 is the nearest (row `fresh_clone_both_levels` in
-  `signoff/pending`).
+- Release 1.0 (r20): stages, ECO, hand-off, `signoff run
+  signoff/xcc_engine.toml --record` ended `SIGNOFF PASS` (28 groups) and
+  every own script passed. LEF and Liberty views, netlist and scan chain
+  order are byte-identical to r19's, and the views to those under
+  `views/` (`rebuilt`).
+- Release 1.1 (r20): the ECO printed r19's figures, `signoff run
+  signoff/xcc_engine_eco1.toml --record` ended `SIGNOFF PASS` (29 groups,
+  `frozen` and `equiv` among them) and `make own-checks-eco1` passed. Its
+  views, netlist, chain order and stand-alone constraints are
+  byte-identical to r19's and to `views/eco1/`.
+- `runs/signoff.csv` was unchanged by both `--record` runs, so r20
+  repeated r19's recorded figures exactly. The `lock` group had no locked
+  limits to compare in the clone's folder and was not applicable there;
+  in the working checkout it passes (r19: 29 and 30 groups).
+- `signoff run signoff/xcc_engine_eco1.toml --release` on r20's build
+  folder, from the working checkout, ended **`SIGNOFF PASS`** (31 groups,
+  `lock`, `rebuilt`, `frozen` and `record` among them) in 28 minutes.
+- Open: `signoff/pending` holds one row, the cell count against the
+  estimate of about 50,000, which is no target. The known weaknesses
+  below stand.
+
+Run r19, on the same machine with an empty build folder, had made release
+1.1 in separate make calls on release 1.0 rebuilt from 0b12d14's sources,
+with the same figures.
 
 Run r18, `make signoff` from a fresh clone of 97b848e on eight threads
 with empty build and home folders, had rebuilt r17's database: its ECO
@@ -61,7 +72,8 @@ RTL, model and bench changes are patches in `eco/`, which make applies to a
 copy under `build/eco1/src`.
 
 - Built from: commit c2f2205 (`eco/`, `make eco1`) on r19's release 1.0
-  database. Views: `views/eco1/`, commit c2f2205, which pass sign-off's
+  database, and again in r20 from a fresh clone of cdfe06b (same sources)
+  with the same result. Views: `views/eco1/`, commit c2f2205, which pass sign-off's
   `rebuilt` check.
 - The ECO added 320 cells (302 gates of the resynthesized cones, two scan
   flops, 16 load buffers) in free sites beside `core_regs`, moved or
@@ -81,7 +93,7 @@ The picture (`make picture-eco1`) is r19's routed ECO database round the
 new cells, which are selected (yellow outlines): two groups in the south
 bank channels either side of a bank buffer, where `core_regs` lies.
 
-| Target | Specification | Release 1.0 (r19 = r17) | Release 1.1 (r19) | Source |
+| Target | Specification | Release 1.0 (r20 = r19 = r17) | Release 1.1 (r20 = r19) | Source |
 |---|---|---|---|---|
 | Core clock at SS, routed | 889 ps | WNS +3.65 ps | WNS +1.17 ps, TNS 0 | `signoff` |
 | Setup at TT and FF | no miss | +135.3 / +204.9 ps | +135.3 / +205.4 ps func, +276.0 ps or better shift | `signoff` |
@@ -100,8 +112,9 @@ bank channels either side of a bank buffer, where `core_regs` lies.
 | Wire | no overflow, no violation | 411,489 um | 414,822 um, 0 violations | `signoff` |
 
 Release 1.1's sign-off figures are from the `--record` run on r19's build
-folder (`runs/signoff.csv`, rows `xcc_engine_eco1`); release 1.0's are r17's
-and were repeated exactly by r19. The release note
+folder (`runs/signoff.csv`, rows `xcc_engine_eco1`), repeated exactly by
+r20's `make signoff`; release 1.0's are r17's and were repeated exactly by
+r19 and r20. The release note
 ([doc/release_notes.rst](doc/release_notes.rst)) has a release 1.1
 section, the integration notes list the register change and the new
 constraints, and the interface specification and the specification are at
@@ -131,9 +144,8 @@ threshold mix and throughput report
 [doc/vt_throughput.rst](doc/vt_throughput.rst); all three carry r17's
 figures.
 
-Every view is rebuilt from a checkout with `make signoff` (199 to 265
-minutes for release 1.0 alone on eight threads in runs r13 and r18; see
-Building), which writes with `make handoff` the GDS,
+Every view is rebuilt from a checkout with `make signoff` (201.5 minutes
+for both levels on eight threads in run r20; see Building), which writes with `make handoff` the GDS,
 LEF, the three Liberty views, netlist, SPEF, constraints and scan chain
 order to `build/handoff`. `make views` then copies the LEF and Liberty
 views to `views/`, where sign-off's `rebuilt` check holds them equal to
@@ -292,14 +304,14 @@ four cores) run at its sign-off, not in CI.
 | `make ir-sources` | the drop on VDD at SS with OpenSTA's default activity, for each source type of `analyze_power_grid` |
 | `make views` | committed copies of the LEF and Liberty views under `views/` |
 
-`make signoff` for release 1.0 alone from a fresh clone took 199 minutes
-on eight threads in run r13 and 265 minutes in run r18 (commit 0b12d14).
-On r19's machine release 1.0's stages to its ECO database took 89 minutes
-(detailed route 20 minutes) and its sign-off 37 minutes on seven cores;
-release 1.1's ECO took 22 minutes, its hand-off 7 and its sign-off 27
-minutes on eleven cores beside the own scripts. A whole `make signoff` of
-both levels has not been timed; from these parts it would take about three
-hours on such a machine and over five on r18's. In run r15, with no
+`make signoff` of both levels from a fresh clone took 201.5 minutes on
+eight threads in run r20 (commit cdfe06b): release 1.0's stages to its
+ECO database and GDS 87 minutes (detailed route 24), its hand-off 3, its
+sign-off 29 and its own scripts 10; release 1.1's patched copy 3, its ECO
+24, its hand-off 5, its sign-off 30 and its own scripts 11
+(`runs/r20_fresh_clone.rst`). For release 1.0 alone, from a fresh clone,
+it took 199 minutes in run r13 and 265 minutes in run r18 (commit
+0b12d14), on the machines of those runs. In run r15, with no
 non-default rule on the clock nets, detailed routing took 56 minutes and
 14.5 GB (29.4 GB in r13), and the run reached the ECO in 155 minutes on a
 machine shared with other runs. Run r17 reached the ECO in about 2 h 20 min
