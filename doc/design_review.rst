@@ -425,3 +425,110 @@ interface specification and applied by ``eco/tb.patch``.
      - ``own-checks-eco1`` scan shift on the ECO netlist with the new
        chain order file (8 chains of 1,352 to 1,353 flops); the scan
        checks of ``check_floorplan.tcl`` on the ECO database
+
+Release 1.2, speed grade at 1.25 GHz
+====================================
+
+The grade's plan (the specification's section Speed grade at 1.25 GHz,
+with run r21's measurement of release 1.1 at 800 ps) was reviewed before
+the grade's implementation by a reader who had no part in it and was
+given only the requirements and the plan. Each case was recomputed from
+r21's paths, the grade's constraints and the kit's Liberty. The plan was
+then fixed as below. G-1 to G-5 are faults, and the rows marked "none"
+are cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G-1
+     - Bank accumulate loop, ``u_bank_0/u_buf_b.u_ram`` to
+       ``write_a_data[41]`` in r21: the macro is clocked at 556.7 ps
+       (late) and the gated write register at 468.3 ps (early), and the
+       two share only the root buffer (8.6 ps of pessimism removed).
+       Nominally the macro is 37.3 ps late, and the 5% derate on two
+       unshared branches adds 51 ps. Balanced to the register, the loop
+       still leaves +5.8 ps, so the plan's 509 ps is about 468 ps, and
+       ten stages of 45 ps give -4 ps. Feeding the macro from a clock
+       gate's output would lose the read in a cycle after an idle one.
+     - serious
+     - The loop's budget counts the derate on the unshared tree. A
+       macro's clock is never taken from a gate's output. The grade
+       keeps the release's macro clocks and checks the loop from the
+       tree on; if it fails after routing, each bank's macros are fed
+       from the net that feeds that bank's write-register gates.
+     - grade's timing after the tree and after routing (loop classes of
+       ``make grade-measure``); ``signoff`` timing at SS
+   * - G-2
+     - Port budgets: ``m_axis_tready`` to ``u_tx/next_ring[0]`` in r21
+       gets 213.3 ps from the port to D, against the plan's 280 ps,
+       because the plan left out the derate between the reference
+       register and the port register (about 51 ps) and the 40 ps
+       window. The hold and port buffers take 72.6 ps and the four
+       gates 221.5 ps. The result outputs get 235 to 277 ps and the
+       pixel inputs 323 to 359 ps, against 330 and 410 ps.
+     - minor
+     - Budgets restated with both terms. ``m_axis_tready``'s gates take
+       SLVT and the first gate's load is split in repair.
+     - ``signoff`` port and timing groups at SS and FF
+   * - G-3
+     - Register to register: the plan's 650 ps used an SLVT flop's
+       clock-to-output (55 ps) where the flops are RVT (96 to 98 ps at
+       SS), and no clock derate. r21's worst register paths leave 514 to
+       582 ps nominal.
+     - minor
+     - Restated as about 580 ps.
+     - grade's timing after the tree
+   * - G-4
+     - Hold after an SLVT swap: one launching flop swapped from RVT to
+       SLVT is 14.0 ps faster at FF, more than the flow's 10 ps hold
+       margin. A scan step on one leaf with +27.7 ps falls to +13.7 ps,
+       and to -1.3 ps if its capturing leaf also gets an ECO clock stage.
+     - minor
+     - Every repair runs setup first and hold at FF last, and no Vt swap
+       follows its hold repair.
+     - ``signoff`` hold at FF and TT; the ECO log's hold at FF after its
+       last edit
+   * - G-5
+     - Crossing and reset bounds: the plan said every bound ends at a
+       synchronizer's first stage. Six of the eleven do not: the request
+       fields end at ``core_regs`` (needs the request's wire plus two
+       ``clk`` periods), the acknowledge fields at ``apb_if`` (two
+       ``pclk`` periods), and ``scan_in``, ``scan_out`` and the lockup
+       latches bound nothing in mode ``func``.
+     - minor
+     - Bounds tabulated with their end points and what the logic
+       needs. Each stays at one core period, tighter than its need.
+     - ``signoff`` crossings and timing groups
+   * - G-6
+     - Vt cap: the twiddle multiplier and the squarers held 9,588 of
+       release 1.0's 88,637 cells (10.8%), under the 35% cap even in
+       SLVT. Synthesis leaves 75.8% RVT against the 30% floor. Holds.
+     - none
+     - No change.
+     - own Vt check on the grade's routed database
+   * - G-7
+     - Static drop at the grade's power: 1.89% x 889/800 = 2.10%;
+       leakage stays near 1 mW even at 35% SLVT, and SLVT's higher
+       internal power adds at most about 8%, so the drop stays at or
+       below 2.3%. Holds.
+     - none
+     - No change.
+     - ``signoff`` power and IR groups
+   * - G-8
+     - Skew and insertion targets of 54 ps and 585 ps against release
+       1.1's 52.2 and 564.3 ps: 1.8 ps and 20.7 ps of room. The rule
+       that scales them is the plan's own. Throughput: 8,192 cycles of
+       800 ps are 6.55 us, every latency is in cycles. The flow's
+       eleven-cycle scan multicycle is 8.8 ns at 800 ps and leaves
+       4.27 ns. Synthesis at 800 ps gives the same netlist, as ABC's
+       speed script has no delay target. Holds.
+     - none
+     - No change.
+     - ``scripts/clock_figures.tcl`` on the grade; bench
+       ``+test=workload``

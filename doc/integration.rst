@@ -640,6 +640,21 @@ check compares only the port paths that OpenSTA times (248 of 408 checks
 on release 1.0's ECO database, against 390 in mode func). Sign-off times
 the gated registers, which OpenSTA alone does not.
 
+This is OpenSTA's behaviour (version 3.1.0), not a fault of the
+constraints. In the kit's Liberty of ``ICGx1``, the rising arc from CLK to
+GCLK is the unconditional one, and the two conditional arcs carry only a
+falling transition. OpenSTA disables an unconditional arc while a
+conditional arc between the same pins is true, and with SE at 1 the
+condition ``ENA+(!ENA*SE)`` is true, so only the falling edge reaches GCLK.
+Freeing the test enable of that one gate makes the checks timed (``make
+shift-gate-probe``). Of the 160 untimed checks, 158 are of this kind, and
+two are the hold checks of ``rst_n`` and ``presetn``, which the
+constraints make false in both modes. In mode func the same wires are
+timed with the gate following its enable: the result outputs in setup and
+hold, and ``scan_in`` and ``scan_out`` in setup only, under the one-period
+bound of mode func. The hold checks of ``scan_in`` and ``scan_out`` are
+therefore timed by OpenSTA in neither mode, and rest on sign-off alone.
+
 The numbers belong to the database that the first line names. Any change
 to the block, whether an ECO, a new route or a new extraction, moves the
 tree's arrivals, so the files must then be written again by

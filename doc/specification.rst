@@ -16,7 +16,8 @@ outside are tabulated in the interface specification, and the review
 findings are kept in the design review table.
 
 This is revision 2, for release 1.1, which is a functional ECO on release
-1.0. The implementation figures below are those of release 1.0.
+1.0, and for release 1.2, its speed grade at 1.25 GHz (see Speed grade at
+1.25 GHz). The implementation figures below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,9 @@ This is revision 2, for release 1.1, which is a functional ECO on release
    * - 2
      - 1.1
      - error interrupt (see Interrupt)
+   * - 2
+     - 1.2
+     - speed grade, ``clk`` at 800 ps, function unchanged
 
 Clocks, sizes and rates
 =======================
@@ -59,7 +63,8 @@ Size
 The sizing parameter ``ANGLES`` (64 planned, 32 to 128 accepted after trial
 synthesis) is fixed at 64, with ``RINGS`` = 1024 / ``ANGLES``. The planned
 size was an estimate of about 50,000 cells. The synthesized netlist has
-82,395 cells, which is 65% over the estimate and within the locked ceiling of
+82,385 standard cells and the ten macros (run r07; the synthesis report's
+82,395 counts the macros as cells), which is 65% over the estimate and within the locked ceiling of
 100,000. The outline was sized from this count at RTL freeze, and no function
 was cut or added to move it.
 
@@ -631,8 +636,8 @@ a reason from a report, a review or a failing test, given in its commit.
 Outline and zones
 -----------------
 
-The synthesized netlist holds 15,868 um2 of cells and macros (82,395 cells
-and the ten macros). At a starting utilization of 54% and four times as long
+The synthesized netlist holds 15,868 um2 of cells and macros (82,385
+standard cells and the ten macros, run r07). At a starting utilization of 54% and four times as long
 as tall, the core is 342.846 x 85.590 um. The die is the outline that the
 chip places, and it must be four times as long as tall (3.96 to 4.04) and no
 larger than the 31,214 um2 set at RTL freeze. Its margin around the core is
@@ -783,6 +788,217 @@ Threshold voltages
 Synthesis maps to RVT and LVT. SLVT is admitted only for the timing repair
 after the clock tree. On the routed design at most 35% of the cells may be
 SLVT and at least 30% must be RVT, fill, taps and decaps left out.
+
+Speed grade at 1.25 GHz
+=======================
+
+Release 1.2 is a second speed grade of revision 2, for a chip that reads
+its modules at 2.5 Gpixel/s. ``clk`` runs at 800 ps in mode ``func``. The
+function, every cycle count and the interface are those of revision 2,
+so a frame still takes 8,192 cycles plus conflict stalls (6.55 us). The
+grade drops into the chip floorplan in place of release 1.1, with the
+same outline, pins, pin order and port names, so that only its Liberty
+views, constraints, power and GDS change at the chip.
+
+The grade is synthesized whole from the revision 2 RTL at the new period
+and implemented with release 1.0's floorplan, grid, tree and repair
+scripts, with the settings that differ kept in the grade's own
+configuration. Its constraints are release 1.0's with the period and
+every bound that stands for one core period at 800 ps.
+
+Release 1.1 at 800 ps
+---------------------
+
+Release 1.1's routed database, timed on its extracted wires with the
+grade's constraints, misses 1,795 setup endpoints at SS, worst -87.8 ps
+and total -69.9 ns (run r21). No class lies more than 11% of the period
+out, and none runs through logic that the architecture fixes beyond the
+accumulate loops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (start to end)
+     - Endpoints
+     - Worst (ps)
+     - Cause on the worst path
+   * - ``core_regs`` address to threshold and read data registers
+     - 450
+     - -87.8
+     - ``cmd_addr`` fans out to 66 loads through two buffers, and the
+       read mux drives long wires with RVT cells
+   * - remap lane CORDIC stages
+     - 230
+     - -82.9
+     - 17 stages, mapped for 889 ps
+   * - ``m_axis_tready`` to ``result_tx``
+     - 17
+     - -82.3
+     - a hold buffer and a port buffer (73 ps) ahead of a NOR2x1 that
+       drives 14 loads at 150 ps slew
+   * - FFT, divider, separation
+     - 672
+     - -76.6
+     - adders and the twiddle multiplier, mapped for 889 ps
+   * - running-sum macro to ``run_accum``
+     - 253
+     - -75.1
+     - 535 ps of RVT logic after the macro's 240 ps (derated) read
+   * - reset tree to FFT, divider, separation, transform control
+     - 6
+     - -69.4
+     - reset fanout buffered for 889 ps
+   * - bank macro to bank write register (accumulate loop)
+     - 85
+     - -33.3
+     - the macro is clocked 88 ps after the gated write register
+
+The table holds the main classes, and the run record lists all 26.
+LVT and SLVT in repair, sizing and buffering of the long wires and the
+tree's macro clocks each take part of this, and no class needs the RTL
+on these figures.
+
+Clock and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade
+   * - ``clk`` period, mode ``func``
+     - 889 ps
+     - 800 ps
+   * - ``clk`` in mode ``shift``, ``pclk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty setup / hold, derates
+     - 27 / 8 ps, 5% (10% on macros)
+     - unchanged
+   * - Register to register, logic after clock-to-output and setup
+     - about 670 ps
+     - about 580 ps
+   * - Pixel inputs (310 ps), logic to the first register
+     - about 440 ps (400)
+     - about 360 ps (320)
+   * - Result outputs (445 ps), clock-to-output and wire
+     - about 370 ps (320)
+     - about 280 ps (235)
+   * - ``m_axis_tready`` (445 ps), logic to the first register
+     - about 310 ps (275)
+     - about 230 ps (200)
+   * - Port registers from the mean arrival (sign-off)
+     - 44.5 ps (5%)
+     - 40 ps (5%)
+   * - Crossing and reset bounds
+     - 889 ps
+     - 800 ps
+   * - Skew of the ``clk`` registers, insertion delay at SS
+     - 60 ps, 650 ps
+     - 54 ps, 585 ps
+
+The logic budgets subtract the setup uncertainty, about 35 ps of setup,
+about 100 ps of clock-to-output of an RVT scan flop at SS, and the 5%
+late derate, and on the port paths also the derate on the tree between
+the register that sets the mean arrival and the port register (about
+51 ps on a 510 ps insertion). The figure in brackets is for a port
+register at the edge of the 40 ps window. The result outputs' figure is
+the whole time from the mean arrival to the external delay,
+clock-to-output included. ``m_axis_tready`` is the tightest port: release
+1.1 spends 73 ps of its 200 to 230 ps on a hold buffer and the port
+buffer, so its gates take SLVT and the load of its first gate is split.
+The Clocking section's 30 ps window for the port registers is the
+release's own design target, inside sign-off's 5%.
+
+The skew and insertion targets keep release 1.0's shares of the period
+(6.75% and 73%), because the chip's tree is built to the same proportions
+at either grade. Release 1.1 measured 52.2 ps and 564.3 ps, so the tree's
+structure stays and only its balance is checked against the tighter skew.
+
+Every bound of one core period stays at one period, now 800 ps. Each is
+tighter than what the logic behind it needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Ends at
+     - What the logic needs
+   * - ``rst_n``, ``presetn``
+     - first stage of each reset synchronizer
+     - settling before the second stage, one period of the capturing
+       clock
+   * - ``pclk`` to ``u_sync_req``, ``clk`` to ``u_sync_ack`` and
+       ``u_sync_irq``
+     - first stage of the synchronizer
+     - the same
+   * - request fields (``req_addr``, ``req_write``, ``req_wdata``)
+     - ``core_regs`` command registers
+     - the request's own wire plus two ``clk`` periods (1.6 ns)
+   * - acknowledge fields (``ack_rdata``, ``ack_error``)
+     - ``apb_if`` read data and error registers
+     - the acknowledge's own wire plus two ``pclk`` periods (20 ns)
+   * - ``scan_in`` and ``scan_out`` in mode ``func``, the lockup latches
+     - SI pins and the scan outputs
+     - nothing in mode ``func``, the shift timing is mode ``shift``'s
+
+The bank accumulate loop runs from the macro's clock through its read
+(218 ps in the macro's typical view, 240 ps with the 10% derate),
+forwarding mux and adder to the write register, in one period. It has
+800 - 27 - 24 - 240 = 509 ps less the derate on the tree branches that
+the macro's clock and the write register's clock do not share, about
+10% of the unshared insertion. In release 1.1 the two share only the
+root buffer, the macro is clocked 37 ps (nominal) after the gated write
+register, and the unshared derate takes another 51 ps, so the loop
+failed by 33 ps at 800 ps (run r21). A macro's clock is never taken from
+a clock gate's output, since the gate is closed in a cycle with no
+update and a read in that cycle would be lost. The grade keeps the
+release's macro clocks, fed ahead of the nearest ungated leaf and
+balanced to the latest group, and the loop is checked at every stage
+from the tree on. If it fails after routing, each bank's macros are fed
+from the net that feeds that bank's write-register clock gates, so that
+the two clocks share most of the tree. The registers that select the
+macro's data over the forwarded words (``from_ram_a``, ``from_ram_b``)
+drive the same mux into the write register, a register path of the loop
+that the repair takes like any other.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT, with RVT named first, so flops, tie cells
+and clock gates are RVT. ABC's speed script maps each kept unit for its
+best delay whatever the target, so synthesis at 800 ps gives exactly
+release 1.1's netlist at 889 ps (81,834 cells, 75.8% RVT, run r22), and
+the whole gain has to come from the implementation. SLVT stays on the dont_use list
+through synthesis and placement and is admitted for the timing repair
+after the tree, as in release 1.0, and for the grade's ECO repair. Each
+repair runs setup first and hold at the fast corner last, and no Vt swap
+follows its hold repair. An SLVT launching flop is 14 ps faster at FF
+than an RVT one, more than the 10 ps hold margin of the flow, so a swap
+after the hold repair could open a hold miss. The
+cap (SLVT at most 35%, RVT at least 30%) is checked on the routed
+design. The 10,819 flops alone are 12% of the cells and synthesis leaves
+three quarters RVT, so the RVT floor leaves room for every repair. The twiddle multiplier (6,137
+cells) and the squarers are the units most likely to take SLVT. Together
+they held 9,588 of release 1.0's 88,637 routed cells (11%), so even
+wholly in SLVT they stay far under the cap, which therefore never forces
+a cell of theirs back to RVT, and no recovery step moves one back after
+repair.
+
+Clock tree, floorplan and power
+-------------------------------
+
+The tree is release 1.0's: LVT ``BUFx12`` buffers, the macros hung on the
+leaves, and the balance after the tree and after routing. The floorplan
+is release 1.1's, with the macros where they stand and the pins
+unchanged, because no class above runs through a macro's placement.
+
+Dynamic power rises with the clock by 889/800, 11%, and leakage with the
+share of LVT and SLVT cells. Release 1.0 drew 97.5 mW at TT with the
+workload's activity and dropped 1.89% on its grid at SS, so the grade's
+drop is estimated at about 2.2%, under the 3% limit, on the same grid and
+with the same macro powers.
 
 Units
 =====

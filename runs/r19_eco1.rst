@@ -147,8 +147,11 @@ with the sign-off helper, and every port slack agreed within 0.5 ps::
     HANDOFF SDC CHECK PASS: build/handoff/eco1/constraints/xcc_engine_shift_tt.sdc, 248 port slacks within 0.5 ps of constraints/shift.sdc, block setup 433.34 ps, hold 20.56 ps
     HANDOFF SDC CHECK PASS: build/handoff/eco1/constraints/xcc_engine_shift_ff.sdc, 248 port slacks within 0.5 ps of constraints/shift.sdc, block setup 521.97 ps, hold 7.16 ps
 
-In mode shift 160 port checks are untimed under both sets, because OpenSTA
-passes no edge through a clock gate whose test enable is held at 1.
+In mode shift 160 port checks are untimed under both sets. Of these, 158
+are untimed because OpenSTA passes no rising edge through a clock gate
+whose test enable is held at 1, and two are the hold checks of ``rst_n``
+and ``presetn``, which the constraints make false in both modes (run r22's
+probe, ``make shift-gate-probe``).
 ``make handoff-sdc-negative`` on the same files passed: each of the six
 doctored files (the helper's source line kept, clk's late arrival 20 ps
 up, FF numbers labelled SS, a hold budget dropped, release 1.0's

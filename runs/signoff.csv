@@ -19,6 +19,26 @@ xcc_engine,setup_slack_ns,0.00365
 xcc_engine,synth_cells,82385
 xcc_engine,timed_endpoints,45320
 xcc_engine,wire_length_um,411489
+xcc_engine_1250,bench_conflict_cycles,236
+xcc_engine_1250,bench_frame_cycles,8251
+xcc_engine_1250,bench_readout_cycles,1536
+xcc_engine_1250,bench_transform_stall_cycles,0
+xcc_engine_1250,bench_workload_frames,4
+xcc_engine_1250,bench_xform_cycles,4596
+xcc_engine_1250,cell_area_um2,12438.9
+xcc_engine_1250,core_area_um2,29344.2
+xcc_engine_1250,die_area_um2,30051.4
+xcc_engine_1250,die_aspect,4.00062
+xcc_engine_1250,excepted_endpoints,348
+xcc_engine_1250,exceptions,22
+xcc_engine_1250,hold_slack_ns,0.005073
+xcc_engine_1250,max_delays_ns,0.8
+xcc_engine_1250,period_ns,0.8
+xcc_engine_1250,power_mw,106.073
+xcc_engine_1250,setup_slack_ns,0.0045
+xcc_engine_1250,synth_cells,81834
+xcc_engine_1250,timed_endpoints,45328
+xcc_engine_1250,wire_length_um,415463
 xcc_engine_eco1,bench_conflict_cycles,236
 xcc_engine_eco1,bench_frame_cycles,8251
 xcc_engine_eco1,bench_readout_cycles,1536

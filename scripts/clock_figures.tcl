@@ -6,6 +6,15 @@ set clk_insertion_limit 650
 # Above 70% the strip leaves too little room for hold buffers and the ECO stage.
 set utilization_limit 70
 
+# A speed grade scales the clock limits to its own period.
+foreach {name variable} {CLOCK_SKEW_LIMIT clk_skew_limit CLOCK_INSERTION_LIMIT clk_insertion_limit} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} continue
+    if {![string is double -strict $::env($name)] || $::env($name) <= 0} {
+        error "$name is a limit in ps, not '$::env($name)'"
+    }
+    set $variable $::env($name)
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_ODB)
@@ -251,12 +260,13 @@ if {$stage eq "placed"} {
     puts "CLOCK FIGURES REPORTED: placed database, $corner corner, no limits applied"
 } else {
     if {$corner eq "slow" && [dict exists $figures clk]} {
+        puts [format "clk limits: skew %g ps, insertion delay %g ps" $clk_skew_limit $clk_insertion_limit]
         lassign [dict get $figures clk] insertion_min insertion_mean insertion_max skew
         if {$skew > $clk_skew_limit} {
-            lappend failures [format "clk skew %.1f ps over %d ps" $skew $clk_skew_limit]
+            lappend failures [format "clk skew %.1f ps over %g ps" $skew $clk_skew_limit]
         }
         if {$insertion_max > $clk_insertion_limit} {
-            lappend failures [format "clk insertion delay %.1f ps over %d ps" $insertion_max $clk_insertion_limit]
+            lappend failures [format "clk insertion delay %.1f ps over %g ps" $insertion_max $clk_insertion_limit]
         }
     }
     if {$utilization > $utilization_limit} {

@@ -6,6 +6,14 @@ if {$session ni {reference handoff}} {
     error "CHECK_SESSION is reference or handoff, not $session"
 }
 
+# A level with constraints of its own names their folder (CONSTRAINTS_FOLDER),
+# and the messages name them by its last part (the 1250 constraints).
+set folder constraints
+if {[info exists ::env(CONSTRAINTS_FOLDER)] && $::env(CONSTRAINTS_FOLDER) ne ""} {
+    set folder [string trimright $::env(CONSTRAINTS_FOLDER) /]
+}
+set label [expr {$folder eq "constraints" ? "1.0" : [file tail $folder]}]
+
 # Worst setup and hold slack through each port other than the clock pins,
 # 'none' where the mode times nothing through it.
 proc port_slacks {} {
@@ -75,7 +83,7 @@ if {$session eq "reference"} {
     # register.
     unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(TIMING_VIEW)
     set ::clock_tree_built 1
-    source constraints/$mode.sdc
+    source $folder/$mode.sdc
 
     # FIGURES
     set collections [collections]
@@ -230,8 +238,8 @@ if {$session eq "reference"} {
     }
     foreach figure {worst_setup worst_hold total_setup total_hold} want [dict get $reference block] have [block_slacks] {
         if {abs($have - $want) > $tolerance} {
-            lappend failures [format "%s slack of the block %.2f ps, %.2f ps under the 1.0 constraints" \
-                [string map {_ " "} $figure] $have $want]
+            lappend failures [format "%s slack of the block %.2f ps, %.2f ps under the %s constraints" \
+                [string map {_ " "} $figure] $have $want $label]
         }
     }
     set slacks [port_slacks]
@@ -239,7 +247,7 @@ if {$session eq "reference"} {
     set untimed 0
     set worst 0.0
     set worst_port none
-    puts [format "%-20s %-5s %12s %12s %10s" port check 1.0_ps handoff_ps difference]
+    puts [format "%-20s %-5s %12s %12s %10s" port check ${label}_ps handoff_ps difference]
     dict for {port expected} [dict get $reference slacks] {
         if {![dict exists $slacks $port]} {
             lappend failures "$port: no such port in the hand-off session"
@@ -252,7 +260,7 @@ if {$session eq "reference"} {
             }
             if {$want eq "none" || $have eq "none"} {
                 puts [format "%-20s %-5s %12s %12s" $port $check $want $have]
-                lappend failures "$port $check: timed under one set of constraints only (1.0 $want, hand-off $have)"
+                lappend failures "$port $check: timed under one set of constraints only ($label $want, hand-off $have)"
                 continue
             }
             incr compared
@@ -263,8 +271,8 @@ if {$session eq "reference"} {
                 set worst_port "$port $check"
             }
             if {abs($difference) > $tolerance} {
-                lappend failures [format "%s %s: slack %.2f ps against %.2f ps under the 1.0 constraints" \
-                    $port $check $have $want]
+                lappend failures [format "%s %s: slack %.2f ps against %.2f ps under the %s constraints" \
+                    $port $check $have $want $label]
             }
         }
     }
@@ -300,8 +308,8 @@ if {$session eq "reference"} {
         foreach failure $failures {
             puts "FAIL: $failure"
         }
-        error "[llength $failures] failures against the 1.0 constraints"
+        error "[llength $failures] failures against the $label constraints"
     }
-    puts [format "HANDOFF SDC CHECK PASS: %s, %d port slacks within %.1f ps of constraints/%s.sdc, block setup %.2f ps, hold %.2f ps" \
-        $sdc $compared $tolerance $mode {*}[lrange [block_slacks] 0 1]]
+    puts [format "HANDOFF SDC CHECK PASS: %s, %d port slacks within %.1f ps of %s/%s.sdc, block setup %.2f ps, hold %.2f ps" \
+        $sdc $compared $tolerance $folder $mode {*}[lrange [block_slacks] 0 1]]
 }

@@ -21,27 +21,32 @@ variant=${3:-base}
 results=$work/results/asap7/xcc_engine/$variant
 logs=$work/logs/asap7/xcc_engine/$variant
 stamps=$work/stamps/$variant
-config=flow/config.mk
+# A level built on top of the release settings names its own sources and
+# its configuration files, the release's first.
+configs=${STAMP_CONFIGS:-flow/config.mk}
+sources=${STAMP_SOURCES:-rtl/*.v constraints/*.sdc}
 
 # Text of the named capital sections of the flow configuration, and the
 # content of every flow script that those sections name or that such a
 # script sources.
 section_inputs() {
     for section in "$@"; do
-        awk -v want="# $section" '
-            /^# [A-Z ]+$/ { inside = ($0 == want) }
-            inside { print }
-        ' $config
+        for config in $configs; do
+            awk -v want="# $section" '
+                /^# [A-Z ]+$/ { inside = ($0 == want) }
+                inside { print }
+            ' $config
+        done
     done > "$work/stamps/section.txt"
     cat "$work/stamps/section.txt"
-    scripts=$(grep -o 'flow/[a-z_]*\.tcl' "$work/stamps/section.txt" | sort -u)
-    sourced=$(cat $scripts /dev/null | grep -o 'flow/[a-z_]*\.tcl' | sort -u)
+    scripts=$(grep -o 'flow/[a-z0-9_/]*\.tcl' "$work/stamps/section.txt" | sort -u)
+    sourced=$(cat $scripts /dev/null | grep -o 'flow/[a-z0-9_/]*\.tcl' | sort -u)
     cat $(echo $scripts $sourced | tr ' ' '\n' | sort -u) /dev/null
 }
 
 stage_inputs() {
     case $1 in
-        1) cat rtl/*.v constraints/*.sdc
+        1) cat $sources
            echo "$DONT_USE_CELLS"
            section_inputs SOURCES MACROS CORNERS SYNTHESIS ;;
         2) section_inputs FLOORPLAN "ROUTING LAYERS" ;;

@@ -252,7 +252,8 @@ in `signoff/pending`.
   which makes the gate-level simulations of `signoff` long.
 - Only `ANGLES = 64` is built (the reason is in run r01). The saving at
   32 was estimated in run r01, and 32 was never synthesized. At 64 the
-  design has 82,395 cells at synthesis (run r15), 65% over the estimate of
+  design has 82,385 standard cells and ten macros at synthesis (run r07;
+  the synthesis report's 82,395 counts the macros), 65% over the estimate of
   about 50,000 and within the locked ceiling of 100,000.
 
 ## Tools
