@@ -660,6 +660,55 @@ to the block, whether an ECO, a new route or a new extraction, moves the
 tree's arrivals, so the files must then be written again by
 ``make handoff-sdc`` and checked by ``make handoff-sdc-check``.
 
+Release 1.2 at 1.25 GHz
+=======================
+
+Release 1.2 is a speed grade of release 1.1 with ``clk`` at 800 ps. It
+takes release 1.1's place in the chip floorplan, and the chip sees the
+same block apart from its timing, constraints and power.
+
+What stays:
+
+- Outline (346.734 x 86.670 um), every pin's layer, shape and place, pin
+  order and port names, and the M9 supply pins. The LEF abstract differs
+  from release 1.1's only in its obstruction rectangles: the obstructions
+  now leave 0.175 um free at the south edge and 0.517 um at the north
+  edge (release 1.1: 0.211 and 0.427 um), because the grade was routed
+  anew and its wires use the margins differently.
+- The register map, the ``ID`` (0x58434302), every cycle count and
+  latency, and the reset rules. ``rst_n``'s minimum length is still 16
+  ``clk`` cycles, which is 12.8 ns at 800 ps.
+- Eight scan chains of 1,352 to 1,353 flops, 10,819 in all, shifted at
+  10 ns. The chain order is the grade's own (``xcc_engine_scan_chains.txt``
+  in its hand-off), because the grade was placed anew.
+
+What changes:
+
+- Liberty views (``views/1250/``). Their arcs are the grade's, at SS, TT
+  and FF.
+- Constraints. ``clk`` has an 800 ps period in mode ``func``, and every
+  bound of one core period is 800 ps. The port budgets are unchanged in
+  ps (pixel inputs 310 ps, result outputs 445 ps, APB 4.5 ns). The six
+  stand-alone files (``make handoff-1250`` writes them to
+  ``build/handoff/1250/constraints``) give the grade's clock arrivals as
+  numbers, as release 1.1's do, and ``make own-checks-1250`` matched every
+  port slack under them to the grade's constraints with the sign-off
+  helper within 0.5 ps (390 port checks in mode ``func``, 250 in mode
+  ``shift``).
+- Clock. At SS the ``clk`` registers are clocked 502.9 to 560.8 ps after
+  the pin (mean 536.1 ps, skew 43.5 ps), at FF 304.0 to 350.5 ps (mean
+  325.2 ps), against release 1.1's 564.3 ps latest at SS. A chip that
+  balanced its tree to release 1.1 must balance it again to these
+  figures.
+- Power. The workload draws 106.07 mW at TT (release 1.1: 97.46 mW), of
+  which 1.35 mW is leakage (1.33 mW), so eight copies draw about 849 mW.
+  These are estimates, since the macros have typical views only.
+- Static drop. The block's own drop is 2.06% on VDD and 1.75% on VSS at
+  the workload's power (release 1.1: 1.89% on VDD), and the chip's grid budget
+  must add it to its own.
+
+All figures are from run r22 and its sign-off run.
+
 Scan and test
 =============
 

@@ -11,6 +11,72 @@ constrain, reset and test them is in the integration notes, and the
 threshold mix and throughput are in the threshold mix and throughput
 report.
 
+Release 1.2
+===========
+
+Release 1.2 is a speed grade of release 1.1: interface revision 2 with
+``clk`` at 800 ps (1.25 GHz), for a chip that reads its modules at
+2.5 Gpixel/s. The function, every cycle count and the register map are
+release 1.1's, so a frame takes 8,192 cycles plus conflict stalls
+(6.55 us). It drops into the chip floorplan in place of release 1.1. Its
+views are committed under ``views/1250/``, and its sign-off level is
+``xcc_engine_1250``. It comes from run r22.
+
+Changes
+-------
+
+- ``clk`` runs at 800 ps in mode ``func``. Scan shift and ``pclk`` stay
+  at 10 ns. Every bound of one core period in the constraints is 800 ps
+  (``constraints/1250``).
+- The grade is synthesized whole from the revision 2 RTL and placed,
+  clocked and routed anew, so its netlist, placement, tree and routing are
+  its own. Outline, pins, pin order and port names are release 1.1's
+  (sign-off's ``frozen`` group against release 1.1's ECO database), and
+  the LEF abstract differs only in its obstruction rectangles.
+- The Liberty views, the stand-alone constraints, the power and the
+  static drop change at the chip (integration notes, Release 1.2).
+- The grade's netlist holds no cell without a load (``make
+  own-unloaded``). Release 1.1's replaced cones are not in it.
+
+Status
+------
+
+On run r22's build folder, ``signoff run signoff/xcc_engine_1250.toml
+--record`` passed every group but ``rebuilt``, which ran before the
+views were committed, and ``--release`` then ran every group again. The
+own scripts ran on the grade's ECO database. Their results and the
+release run's verdict are in the README and in ``runs/r22_grade_1250.rst``.
+One ``make signoff`` from a fresh clone through all three levels has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification of the grade
+     - Release 1.2 (r22)
+   * - Core clock at SS, routed
+     - 800 ps, setup met
+     - WNS +4.5 ps, TNS 0
+   * - Setup at TT and FF, and in mode shift
+     - no miss
+     - +97.9 and +148.7 ps; shift +198.7 ps or more
+   * - Hold at SS, TT and FF
+     - no miss
+     - +20.7, +13.9 and +5.1 ps
+   * - Registers on port paths (SS)
+     - within 40 ps of the mean
+     - ``clk`` 10.6 ps, ``pclk`` 23.1 ps
+   * - Clock pin slew at TT
+     - 60 ps
+     - 45.7 ps
+   * - Static drop
+     - 3% per rail
+     - VDD 2.06%, VSS 1.75% (estimate)
+   * - Power at TT, workload
+     - none
+     - 106.07 mW, 1.35 mW of it leakage (estimate)
+
 Release 1.1
 ===========
 

@@ -488,3 +488,335 @@ Regenerating
 
 The target fails when a limit above is missed or an input is missing, after
 it has written ``build/vt_report/vt_throughput.txt``.
+
+Release 1.2, speed grade at 1.25 GHz
+====================================
+
+Source: run r22, the grade's ECO database (flow and scripts of commit
+d4c71c2), ``make vt-report-1250 VT_RUN=r22``, which runs the same scripts
+under the grade's constraints (800 ps), the workload on the revision 2
+RTL, and the grade's sign-off run for the final netlist and the power.
+The tables below are its output as written.
+
+The grade holds 92,183 standard cells, 1.8% of them SLVT and 79.6% RVT,
+against at most 35% and at least 30%. The twiddle multiplier has 277
+SLVT cells (4.3% of its 6,398) and the squarers none, so the units that
+were expected to want SLVT took little of it. The repairs met 800 ps
+with threshold swaps and sizing: 967 swaps after the tree, where SLVT is
+admitted, and 989 after global routing, where it is not (run r22). The SLVT cells are
+1.8% of the cells and 44.6% of the standard cells' leakage. Leakage of
+the standard cells at TT is 50.4 uW, against 28.9 uW in release 1.0, and
+the macros add 1,289 uW as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Vt
+     - Cells
+     - Cell area (um2)
+     - Leakage at TT (uW)
+   * - block
+     - RVT
+     - 73,391 (79.6%)
+     - 9,919.2 (79.7%)
+     - 8.00 (15.9%)
+   * - 
+     - LVT
+     - 17,125 (18.6%)
+     - 2,251.3 (18.1%)
+     - 19.89 (39.5%)
+   * - 
+     - SLVT
+     - 1,667 (1.8%)
+     - 268.4 (2.2%)
+     - 22.49 (44.6%)
+   * - fft_cmul
+     - RVT
+     - 4,547 (71.1%)
+     - 562.1 (66.5%)
+     - 0.45 (7.0%)
+   * - 
+     - LVT
+     - 1,574 (24.6%)
+     - 231.6 (27.4%)
+     - 1.67 (25.9%)
+   * - 
+     - SLVT
+     - 277 (4.3%)
+     - 51.2 (6.1%)
+     - 4.32 (67.1%)
+   * - squarers
+     - RVT
+     - 2,820 (77.8%)
+     - 376.7 (77.4%)
+     - 0.30 (26.9%)
+   * - 
+     - LVT
+     - 804 (22.2%)
+     - 110.3 (22.6%)
+     - 0.82 (73.1%)
+   * - 
+     - SLVT
+     - 0 (0.0%)
+     - 0.0 (0.0%)
+     - 0.00 (0.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - RVT / LVT / SLVT (% of cells)
+     - Area RVT / LVT / SLVT (um2)
+     - Leakage RVT / LVT / SLVT at TT (uW)
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - block
+     - 92,183
+     - 79.6 / 18.6 / 1.8
+     - 9,919.2 / 2,251.3 / 268.4
+     - 8.00 / 19.89 / 22.49
+     - +4.5
+     - +20.7
+     - +148.7
+     - +5.1
+   * - u_accum
+     - 6,375
+     - 84.3 / 10.0 / 5.7
+     - 794.2 / 62.6 / 42.2
+     - 0.66 / 0.53 / 4.09
+     - +16.4
+     - +20.7
+     - +226.0 (m)
+     - +6.1
+   * - u_apb
+     - 86
+     - 100.0 / 0.0 / 0.0
+     - 31.3 / 0.0 / 0.0
+     - 0.02 / 0.00 / 0.00
+     - +344.2
+     - +47.6
+     - +548.6
+     - +11.5
+   * - u_bank_0
+     - 2,261
+     - 87.1 / 12.0 / 0.9
+     - 227.4 / 30.2 / 2.2
+     - 0.19 / 0.26 / 0.22
+     - +14.9 (m)
+     - +34.1
+     - +244.3 (m)
+     - +6.1
+   * - u_bank_1
+     - 2,224
+     - 87.6 / 12.2 / 0.1
+     - 226.3 / 30.3 / 0.3
+     - 0.19 / 0.26 / 0.04
+     - +9.7 (m)
+     - +27.9
+     - +236.1 (m)
+     - +7.3
+   * - u_bank_2
+     - 2,225
+     - 87.4 / 12.1 / 0.5
+     - 225.8 / 29.9 / 1.3
+     - 0.19 / 0.25 / 0.11
+     - +6.3
+     - +38.2
+     - +253.1 (m)
+     - +9.0 (m)
+   * - u_bank_3
+     - 2,124
+     - 86.8 / 12.7 / 0.6
+     - 218.3 / 29.8 / 1.5
+     - 0.18 / 0.25 / 0.14
+     - +21.6
+     - +27.0
+     - +257.0 (m)
+     - +6.0
+   * - u_div
+     - 9,275
+     - 78.9 / 17.5 / 3.7
+     - 1,060.8 / 177.3 / 75.5
+     - 0.81 / 1.25 / 5.64
+     - +8.1
+     - +26.2
+     - +371.2
+     - +7.1
+   * - u_fft
+     - 23,053
+     - 76.5 / 21.7 / 1.8
+     - 2,758.1 / 657.5 / 71.0
+     - 2.14 / 4.71 / 5.83
+     - +8.2
+     - +25.7
+     - +311.4
+     - +6.0
+   * - u_lane_0
+     - 10,481
+     - 80.6 / 17.4 / 2.0
+     - 1,028.7 / 223.0 / 32.1
+     - 0.82 / 1.61 / 2.71
+     - +6.0
+     - +27.9
+     - +368.1
+     - +6.2
+   * - u_lane_1
+     - 10,405
+     - 80.4 / 17.7 / 2.0
+     - 1,015.2 / 224.1 / 32.4
+     - 0.81 / 1.61 / 2.73
+     - +4.5
+     - +25.5
+     - +369.4
+     - +5.1
+   * - u_merge
+     - 729
+     - 80.4 / 19.6 / 0.0
+     - 83.8 / 17.6 / 0.0
+     - 0.07 / 0.13 / 0.00
+     - +21.1
+     - +24.3
+     - +391.7
+     - +6.0
+   * - u_pix_rx
+     - 551
+     - 96.0 / 3.6 / 0.4
+     - 84.9 / 2.3 / 0.1
+     - 0.07 / 0.02 / 0.01
+     - +51.6
+     - +42.1
+     - +278.7
+     - +8.2
+   * - u_regs
+     - 5,052
+     - 78.7 / 21.0 / 0.3
+     - 583.0 / 116.1 / 1.2
+     - 0.47 / 0.96 / 0.09
+     - +4.5
+     - +35.2
+     - +342.7
+     - +5.1
+   * - u_reset
+     - 9
+     - 88.9 / 0.0 / 11.1
+     - 2.9 / 0.0 / 0.4
+     - 0.00 / 0.00 / 0.03
+     - +46.4
+     - +49.3
+     - +352.5
+     - +10.0
+   * - u_sep
+     - 7,591
+     - 83.5 / 16.3 / 0.2
+     - 852.8 / 160.0 / 1.7
+     - 0.68 / 1.21 / 0.14
+     - +20.0
+     - +44.9
+     - +340.2 (m)
+     - +6.0
+   * - u_tx
+     - 705
+     - 79.0 / 20.6 / 0.4
+     - 98.9 / 16.3 / 0.3
+     - 0.07 / 0.19 / 0.03
+     - +8.6
+     - +29.0
+     - +148.7
+     - +9.4
+   * - u_xform
+     - 1,935
+     - 83.3 / 15.8 / 0.9
+     - 233.3 / 31.1 / 2.3
+     - 0.19 / 0.25 / 0.20
+     - +21.6
+     - +20.7
+     - +264.4 (m)
+     - +6.0
+   * - unnamed
+     - 7,102
+     - 68.5 / 31.0 / 0.5
+     - 393.6 / 443.4 / 4.0
+     - 0.45 / 6.41 / 0.50
+     - +5.5
+     - +29.0
+     - +148.7
+     - +5.1
+   * - fft_cmul
+     - 6,398
+     - 71.1 / 24.6 / 4.3
+     - 562.1 / 231.6 / 51.2
+     - 0.45 / 1.67 / 4.32
+     - +9.7
+     - +26.2
+     - +365.4
+     - +6.5
+   * - squarers
+     - 3,624
+     - 77.8 / 22.2 / 0.0
+     - 376.7 / 110.3 / 0.0
+     - 0.30 / 0.82 / 0.00
+     - +22.3
+     - +55.4
+     - +380.3
+     - +8.2
+
+Macros: 10, leakage at TT 1289.0 uW from their typical-only Liberty views (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack (ps)
+     - From
+     - To
+   * - setup SS
+     - +4.50
+     - ``u_regs/thresholds[65]$_SDFFE_PP0P_/QN``
+     - ``u_lane_1/u_ring/beyond[2]$_DFF_P_/D``
+   * - hold SS
+     - +20.74
+     - ``u_xform/div_ring[3]$_SDFFE_PP0P_/QN``
+     - ``u_accum/write_data[163]$_DFF_P_/SI``
+   * - setup FF
+     - +148.66
+     - ``m_axis_tready``
+     - ``u_tx/u_gate_out.u_icg/ENA``
+   * - hold FF
+     - +5.07
+     - ``u_regs/center_x[3]$_SDFFE_PP0P_/QN``
+     - ``u_lane_1/u_ring/radius_sq[18]$_DFF_P_/SI``
+
+(m): the worst path starts or ends at a macro, whose Liberty view is typical only,
+so the figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload on
+     - Frame intake (cycles)
+     - Conflict stalls
+     - Transform stalls
+     - Transform of a frame
+     - Readout
+     - Frames
+   * - RTL
+     - 8,251
+     - 236
+     - 0
+     - 4,596
+     - 1,536
+     - 4
+   * - final netlist
+     - 8,251
+     - 236
+     - 0
+     - 4,596
+     - 1,536
+     - 4
+
+Power 106.07 mW at TT in mode func, leakage 1.350 mW, from the run test=workload on the final netlist (34030 ns); 100.00% of 318,681 pins annotated (at least 95%).
+

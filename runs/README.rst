@@ -4,7 +4,8 @@ Runs
 
 Every run below was made at 889 ps at the slow corner (SS, RVT and LVT
 in synthesis, SLVT admitted only in the repair after the clock tree), with
-scan flops and chains. Placed timing is OpenSTA on the placed database with
+scan flops and chains, except r21 and r22, which are at the 1.25 GHz
+grade's 800 ps (SLVT also admitted in r22's ECO repair). Placed timing is OpenSTA on the placed database with
 ideal clocks, 27 ps of setup uncertainty, 5% derates and placement
 parasitics. Timing after the tree is the flow's own, with propagated clocks
 and placement parasitics at both corners. Routed figures are sign-off's.
@@ -232,6 +233,28 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router and sign-off DRC)
      - 82,385 (1.0), 81,834 (1.1)
      - 346.7 x 86.7
+   * - r21
+     - release 1.1 (r20's database)
+     - as r20
+     - release 1.1's ECO database timed at 800 ps under the grade's constraints (r21_release11_at_800.rst)
+     - -87.8 (SS, 1,795 endpoints)
+     - -69.9
+     - 
+     - 
+     - 
+     - 81,834
+     - 346.7 x 86.7
+   * - r22
+     - patched RTL, flow and grade settings of d4c71c2
+     - patched RTL at 800 ps (the netlist of r19 ECO)
+     - the grade from synthesis to its ECO, hand-off, whole sign-off (``--record`` and ``--release``), own scripts (r22_grade_1250.rst)
+     - -76.6 placed, +4.5 after the ECO (sign-off, SS)
+     - -9.6 placed, 0 after the ECO
+     - 0 after the ECO (sign-off, every corner and mode)
+     - 0 (19.28% usage)
+     - 0 (router, ECO route and sign-off DRC)
+     - 81,834
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -275,7 +298,8 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r05_first_tree.rst``, ``r06_regions_and_tree.rst``, ``r07_frozen.rst``,
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
-``r19_eco1.rst``, ``r20_fresh_clone.rst``.
+``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
+``r22_grade_1250.rst``.
 
 Run r19 rebuilt release 1.0 on a new machine with the same figures and
 byte-identical views, and made release 1.1 by a functional ECO on it.
@@ -286,3 +310,15 @@ Run r20 was one ``make signoff`` from a fresh clone of cdfe06b through both
 levels, in 201.5 minutes. It ended ``SIGNOFF PASS`` at both, with every
 own script passing, left ``signoff.csv`` unchanged and rebuilt both
 levels' views byte-identical.
+
+Run r21 timed release 1.1's routed database at the grade's 800 ps to
+find what each part of the implementation had to give, and found no
+class that needed the RTL. Run r22 built the grade from synthesis to its
+ECO database on seven threads. Its stages ran once up to the tree and
+were then started again from synthesis after an edit to the grade's
+configuration changed the synthesis stage's stamp; the second pass
+repeated the first exactly (placement -76.61 ps, tree -0.63 ps and
+2,064 hold buffers), and its figures are the ones given. ``signoff.csv``
+now also holds the rows of ``xcc_engine_1250`` from r22's ``--record``
+run.
+

@@ -6,7 +6,8 @@ clock, sums every frame into 1,024 polar bins (16 rings of 64 angles), and
 transforms each ring twice through one 64-point FFT to get its angular power
 spectrum and its normalized angular autocorrelation. Both are added to running
 sums over a run of frames and streamed out at the end of the run. It is
-hardened once in ASAP7 at 1.125 GHz as one flat macro with ten SRAM macros, and
+hardened in ASAP7 as one flat macro with ten SRAM macros, at 1.125 GHz
+(releases 1.0 and 1.1) and as a speed grade at 1.25 GHz (release 1.2), and
 the chip places eight copies side by side.
 
 ![routed layout](runs/r17_routed.png)
@@ -20,34 +21,35 @@ accumulator east of it, beside the result and APB pins.
 
 ## Status
 
-**Release 1.1 (interface revision 2, the error interrupt) ended `SIGNOFF
-PASS` at the level `xcc_engine_eco1` with every own script passing, and
-release 1.0 was rebuilt and ended `SIGNOFF PASS` again, both in one `make
-signoff` from a fresh clone.** Run r20 was that `make signoff`, in a fresh
-clone of commit cdfe06b with empty build and home folders and eight threads
-for the flow. It ended with exit status 0 after 201.5 minutes
-(`runs/r20_fresh_clone.rst`):
+**Release 1.2, the speed grade at 1.25 GHz (level `xcc_engine_1250`),
+passed every group of `signoff` and every own script on run r22's
+database; one `make signoff` of all three levels from a fresh clone has
+not been run yet.** Run r22 (commit d4c71c2's flow, seven threads) took
+revision 2 from synthesis to the ECO database at 800 ps in an empty build
+folder (`runs/r22_grade_1250.rst`):
 
-- Release 1.0 (r20): stages, ECO, hand-off, `signoff run
-  signoff/xcc_engine.toml --record` ended `SIGNOFF PASS` (28 groups) and
-  every own script passed. LEF and Liberty views, netlist and scan chain
-  order are byte-identical to r19's, and the views to those under
-  `views/` (`rebuilt`).
-- Release 1.1 (r20): the ECO printed r19's figures, `signoff run
-  signoff/xcc_engine_eco1.toml --record` ended `SIGNOFF PASS` (29 groups,
-  `frozen` and `equiv` among them) and `make own-checks-eco1` passed. Its
-  views, netlist, chain order and stand-alone constraints are
-  byte-identical to r19's and to `views/eco1/`.
-- `runs/signoff.csv` was unchanged by both `--record` runs, so r20
-  repeated r19's recorded figures exactly. The `lock` group had no locked
-  limits to compare in the clone's folder and was not applicable there;
-  in the working checkout it passes (r19: 29 and 30 groups).
-- `signoff run signoff/xcc_engine_eco1.toml --release` on r20's build
-  folder, from the working checkout, ended **`SIGNOFF PASS`** (31 groups,
-  `lock`, `rebuilt`, `frozen` and `record` among them) in 28 minutes.
-- Open: `signoff/pending` holds one row, the cell count against the
-  estimate of about 50,000, which is no target. The known weaknesses
-  below stand.
+- `signoff run signoff/xcc_engine_1250.toml --record` passed 29 groups
+  (`slack`, `clocks`, `frozen` against release 1.1, `equiv`, `ir`,
+  `gatesim` among them) and failed `rebuilt` only, because the views were
+  copied to `views/1250/` after it started. `--release` on the same build
+  folder then ran every group; its verdict is under Release 1.2 below.
+- `make own-checks-1250` passed: scan shift through the eight chains,
+  four-state reset on the netlist and on the revision 2 RTL, Vt mix,
+  clock figures at SS and FF against the grade's 54 ps and 585 ps, router
+  count, no unloaded cell, the floorplan and scan check, and six of six
+  stand-alone constraint files.
+- Open: the fresh-clone `make signoff` of all three levels and its time
+  (the plan is five hours), and a CI run with the grade's placement in
+  it, whose time is in the closing lines of Test command. `signoff/pending`
+  holds the cell count row (no target) and a `tool:` row on OpenSTA's
+  clock gates in mode shift.
+
+Releases 1.0 and 1.1 are unchanged. Run r20, one `make signoff` from a
+fresh clone of cdfe06b, ended `SIGNOFF PASS` at `xcc_engine` (28 groups)
+and `xcc_engine_eco1` (29 groups) with every own script passing on both
+databases, in 201.5 minutes (`runs/r20_fresh_clone.rst`), and
+`--release` of release 1.1 on its build folder ended `SIGNOFF PASS` (31
+groups).
 
 Run r19, on the same machine with an empty build folder, had made release
 1.1 in separate make calls on release 1.0 rebuilt from 0b12d14's sources,
@@ -59,6 +61,55 @@ log, netlist, LEF, Liberty views and scan chain order are byte-identical
 to r17's, its SPEF differs only in the date line and its GDS only in the
 time stamps, and its sign-off ended `SIGNOFF PASS` with the same recorded
 figures.
+
+## Release 1.2
+
+Release 1.2 is interface revision 2 (release 1.1's function, registers and
+cycle counts) with `clk` at 800 ps, for a chip that reads its modules at
+2.5 Gpixel/s. It drops into the chip floorplan in place of release 1.1:
+outline, pins, pin order and port names are kept (`frozen` against
+release 1.1's ECO database), and only its Liberty views, constraints,
+power and GDS change at the chip. It is synthesized whole from the
+revision 2 RTL and implemented with release 1.0's scripts and the grade's
+settings (`flow/1250/config.mk`, `constraints/1250/`), without editing any
+of release 1.0's or 1.1's sources or targets. The plan and its review are
+in the specification (Speed grade at 1.25 GHz) and the design review
+(G-1 to G-8).
+
+- Built from: commit d4c71c2 (`make eco-1250`, run r22). Views:
+  `views/1250/`, commit d4c71c2, which pass sign-off's `rebuilt` check.
+- Release 1.1 timed at 800 ps missed 1,795 endpoints, worst -87.8 ps
+  (run r21, `make grade-measure`). Synthesis at 800 ps gives release 1.1's
+  netlist exactly, and the tree's repair with SLVT, the global-route
+  repair and the ECO closed every class without an RTL change.
+- Vt mix: SLVT 1.8% and RVT 79.6% of 92,183 cells. The twiddle multiplier
+  has 277 SLVT cells (4.3% of its 6,398) and the squarers none (0 of
+  3,624) (`make vt-report-1250`, doc/vt_throughput.rst).
+
+| Target | Grade's specification | Release 1.1 (r20 = r19) | Release 1.2 (r22) | Source |
+|---|---|---|---|---|
+| Core clock at SS, routed | 800 ps (1.1: 889 ps) | WNS +1.17 ps | WNS +4.5 ps, TNS 0 | `signoff` |
+| Setup at TT and FF, shift | no miss | +135.3 / +205.4 ps, shift +276.0 ps | +97.9 / +148.7 ps, shift +198.7 ps | `signoff` |
+| Hold at SS, TT, FF | no miss | +18.2 / +13.3 / +5.4 ps | +20.7 / +13.9 / +5.1 ps | `signoff` |
+| Port registers (clk, SS) | within 40 ps of the mean (1.1: 44.5 ps) | 17.8 ps | 10.6 ps (pclk 23.1 ps) | `signoff` |
+| Clock skew and insertion (clk flops, SS) | 54 and 585 ps (1.1: 60 and 650 ps) | 52.2 and 564.3 ps | 43.5 and 560.8 ps (FF 41.4 and 350.5 ps) | `scripts/clock_figures.tcl` |
+| Clock pin slew at TT | 60 ps | 46.7 ps | 45.7 ps | `signoff` |
+| Static IR drop | 3% per rail | 1.89% | 2.06% VDD, 1.75% VSS | `signoff` |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, RVT 80.6% | SLVT 1.8%, RVT 79.6% | own Vt check |
+| Power at TT, workload (estimate) | none | 97.46 mW, leakage 1.33 mW | 106.07 mW, leakage 1.35 mW (standard cells 50.4 uW) | `signoff`, `make vt-report-1250` |
+| DRC, LVS, router count | clean, 0 | clean, 0 | clean, 0 | `signoff`, `make own-route` |
+| Scan shift, reset X | pass | 8 chains of 1,352 to 1,353 | 8 chains of 1,352 to 1,353 (10,819 flops) | own netlist benches |
+| Unloaded cells | none in the grade | 5 (cones and two tree buffers) | 0 of 91,331 | `make own-unloaded` |
+| Frame intake, stall, readout, transform | 8,600 cycles, 0, about 1,536, one frame | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | bench `+test=workload` |
+| Cells | about 50,000; 100,000 locked | 81,834 at synthesis, 88,957 placed | 81,834 at synthesis, 92,183 routed | `signoff`, `make vt-report-1250` |
+| Outline, pins | release 1.1's | | kept; LEF differs only in obstructions | `signoff` `frozen`, `make check-lef` |
+| Wire | no overflow, no violation | 414,822 um | 415,460 um, 0 violations | `signoff` |
+
+The release note has a release 1.2 section, the integration notes say
+what changes for the chip (Release 1.2 at 1.25 GHz), and the threshold
+mix and throughput report has the grade's tables. Figures that rest on
+the macros' typical-only views (timing through a macro, power, drop) are
+estimates.
 
 ## Release 1.1
 
@@ -185,6 +236,25 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
+- Release 1.2's setup margin at SS is +4.5 ps (`core_regs` thresholds
+  into the ring compare of lane 1), and the bank accumulate loop has
+  +6.3 ps (forwarding register) and +9.7 ps (macro read), under the +20 ps
+  that the design review (G-1) asked of the loop. The fallback there, the
+  macros fed from the net of the bank's write gates, was not needed and is
+  not built.
+- Release 1.2 has not been rebuilt by `make signoff` from a fresh clone,
+  so neither its repeatability nor the five-hour time of all three levels
+  has been measured.
+- In mode shift, port checks behind a clock gate are untimed in a plain
+  OpenSTA session (156 of 408 on release 1.2, 158 on release 1.1), because
+  OpenSTA 3.1.0 passes no rising edge through an ICGx1 whose test enable
+  is held at 1; sign-off times them. The hold checks of `scan_in` and
+  `scan_out` are therefore timed by sign-off alone (`make
+  shift-gate-probe`, a `tool:` row in `signoff/pending`).
+- Release 1.0 and 1.1 each hold two clock tree buffers without a load,
+  left by the spread-leaf step after the tree (`make own-unloaded` fails
+  on both). The grade removes them before its global route
+  (`flow/1250/pre_global_route.tcl`); the releases are kept as built.
 - The clock leaf balance in the ECO adds one buffer ahead of 54 leaves
   by the measured arrivals of one routed database; it is a fix after the
   route, not in the tree builder, and its 50 ps window leaves 10 ps under
@@ -269,10 +339,12 @@ with NumPy.
 make ci
 ```
 
-This runs two parts side by side. One is the flow through detailed placement
-with scan (15 threads), followed by the flow checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies), `signoff
-run --early` on the placed database and the floorplan and scan check. The other
+This runs three parts side by side. Two are the flows through detailed
+placement with scan, of release 1.0 (8 threads) and of the 1.25 GHz grade
+(7 threads, `make flow-check-1250`), each followed by the flow checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), `signoff run --early` of its level on the placed
+database and the floorplan and scan check. The other
 is the model's self-checks and the generators' checks, then the unit benches
 under `tb/unit` (`make unit`, Icarus) and the same benches on release 1.1's
 patched copy (`make eco1-unit`) beside `signoff run
@@ -288,7 +360,7 @@ four cores) run at its sign-off, not in CI.
 | `make place` (also `synth`, `floorplan`, `cts`, `route`, `finish`) | the flow up to that stage in `build/flow`; each stage restarts only when its inputs changed in content |
 | `make eco` | the ECO stage on the routed database, then the final report and GDS of the `eco` variant |
 | `make handoff` | GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and constraints in `build/handoff` (release 1.0, `make handoff-base`) and in `build/handoff/eco1` (release 1.1) |
-| `make signoff` | both releases from a clean checkout: `make signoff-base` (release 1.0's stages, hand-off, `signoff run --record` and the own scripts) and then `make signoff-eco1` (release 1.1's ECO, hand-off, `signoff run signoff/xcc_engine_eco1.toml --record` and `make own-checks-eco1`) |
+| `make signoff` | all three levels from a clean checkout: `make signoff-base` (release 1.0's stages, hand-off, `signoff run --record` and the own scripts), `make signoff-eco1` (release 1.1's ECO, hand-off, `signoff run signoff/xcc_engine_eco1.toml --record` and `make own-checks-eco1`) and `make signoff-1250` (the grade) |
 | `make eco1-src`, `make eco1-synth` | release 1.1's RTL, model and benches, patched from `eco/*.patch` into `build/eco1/src`, and their synthesis with release 1.0's settings |
 | `make eco1` | the functional ECO on release 1.0's ECO database (`eco/eco1.tcl`, then the setup fix `eco/eco1_setup.tcl`), its final report and GDS |
 | `make handoff-eco1`, `make views-eco1` | release 1.1's views in `build/handoff/eco1` with its stand-alone constraints; committed copies under `views/eco1/` |
@@ -304,6 +376,17 @@ four cores) run at its sign-off, not in CI.
 | `make margin-wires` | routed wires in the die margin along the long edges, from the ECO database's DEF |
 | `make ir-sources` | the drop on VDD at SS with OpenSTA's default activity, for each source type of `analyze_power_grid` |
 | `make views` | committed copies of the LEF and Liberty views under `views/` |
+| `make place-1250` (also `synth-1250` to `finish-1250`), `make eco-1250` | the 1.25 GHz grade's stages and ECO in `build/1250/flow`, on seven threads |
+| `make handoff-1250`, `make views-1250` | the grade's views and stand-alone constraints in `build/handoff/1250`; committed copies under `views/1250/` |
+| `make signoff-1250`, `make own-checks-1250` | `signoff run signoff/xcc_engine_1250.toml --record` and the own scripts on the grade's ECO database, with `make own-unloaded` |
+| `make grade-measure`, `make shift-gate-probe`, `make vt-report-1250` | failing endpoints by class under the grade's constraints; one port's checks through its clock gate in modes shift and func; the grade's threshold mix report |
+
+`make signoff` now runs the grade after release 1.1, and its time for
+all three levels has not been measured. Run r22 took the grade's stages
+to the ECO database in about 100 minutes on seven threads (synthesis and
+floorplan 4, placement 12, tree 10, global route 17, detailed route 27,
+final reports and ECO about 32), its hand-off in about 5, its sign-off in
+30 and its own scripts in about 11.
 
 `make signoff` of both levels from a fresh clone took 201.5 minutes on
 eight threads in run r20 (commit cdfe06b): release 1.0's stages to its
