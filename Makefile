@@ -230,15 +230,24 @@ vt-report-negative:
 # The whole sign-off: every stage from the checkout to the hand-off views,
 # the signoff command on the routed design in both modes at every corner,
 # and the project's own scripts, for release 1.0, then for the ECO of
-# release 1.1 and then for the speed grade of release 1.2. Every part always
-# runs, and the target fails if any fails. The command records its figures
-# in runs/signoff.csv.
-.PHONY: signoff signoff-base signoff-eco1
+# release 1.1 and then for the speed grade of release 1.2. The grade's
+# stages and hand-off run beside the two releases, on 7 threads against
+# their 8, and its sign-off follows theirs, because its frozen check reads
+# release 1.1's ECO database. The patched copy is made first, since both
+# sides read it. Every part always runs, and the target fails if any
+# fails. The command records its figures in runs/signoff.csv.
+.PHONY: signoff signoff-releases signoff-base signoff-eco1
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco1-src || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-releases handoff-1250 || status=1; \
+	$(MAKE) --no-print-directory signoff-1250 || status=1; \
+	exit $$status
+
+signoff-releases:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1250 || status=1; \
 	exit $$status
 
 signoff-base: handoff-base

@@ -532,3 +532,12 @@ are cases that held.
      - No change.
      - ``scripts/clock_figures.tcl`` on the grade; bench
        ``+test=workload``
+
+Run r22 covered the rows above on the grade's routed database. The loop
+of G-1 met 800 ps with the release's macro clocks, at +6.3 ps from the
+forwarding register and +9.7 ps from a macro read at SS, which is under
+the +20 ps the review asked of it, so it stands as a known weakness and
+the fallback is not built. ``m_axis_tready`` (G-2) has +8.6 ps, and hold
+at FF after the last repair is +5.1 ps (G-4). Sign-off's port, clock,
+crossing, power and drop groups passed (G-2, G-5, G-7), and the clock
+figures were 43.5 ps of skew and 560.8 ps of insertion at SS (G-8).

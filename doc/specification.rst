@@ -990,7 +990,12 @@ Clock tree, floorplan and power
 -------------------------------
 
 The tree is release 1.0's: LVT ``BUFx12`` buffers, the macros hung on the
-leaves, and the balance after the tree and after routing. The floorplan
+leaves, and the balance after the tree and after routing. The ECO's leaf
+balance keeps every leaf within 44 ps of the latest, 10 ps under the
+grade's skew target, as the release's 50 ps window is under its 60 ps.
+Tree buffers that the spread-leaf step leaves without a load are removed
+before the global route, so the grade's netlist holds no cell without a
+load. The floorplan
 is release 1.1's, with the macros where they stand and the pins
 unchanged, because no class above runs through a macro's placement.
 

@@ -360,7 +360,7 @@ four cores) run at its sign-off, not in CI.
 | `make place` (also `synth`, `floorplan`, `cts`, `route`, `finish`) | the flow up to that stage in `build/flow`; each stage restarts only when its inputs changed in content |
 | `make eco` | the ECO stage on the routed database, then the final report and GDS of the `eco` variant |
 | `make handoff` | GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and constraints in `build/handoff` (release 1.0, `make handoff-base`) and in `build/handoff/eco1` (release 1.1) |
-| `make signoff` | all three levels from a clean checkout: `make signoff-base` (release 1.0's stages, hand-off, `signoff run --record` and the own scripts), `make signoff-eco1` (release 1.1's ECO, hand-off, `signoff run signoff/xcc_engine_eco1.toml --record` and `make own-checks-eco1`) and `make signoff-1250` (the grade) |
+| `make signoff` | all three levels from a clean checkout: `make signoff-base` (release 1.0's stages, hand-off, `signoff run --record` and the own scripts) and `make signoff-eco1` (release 1.1's ECO, hand-off, `signoff run signoff/xcc_engine_eco1.toml --record` and `make own-checks-eco1`), beside them the grade's stages and hand-off, and then `make signoff-1250` |
 | `make eco1-src`, `make eco1-synth` | release 1.1's RTL, model and benches, patched from `eco/*.patch` into `build/eco1/src`, and their synthesis with release 1.0's settings |
 | `make eco1` | the functional ECO on release 1.0's ECO database (`eco/eco1.tcl`, then the setup fix `eco/eco1_setup.tcl`), its final report and GDS |
 | `make handoff-eco1`, `make views-eco1` | release 1.1's views in `build/handoff/eco1` with its stand-alone constraints; committed copies under `views/eco1/` |
@@ -381,8 +381,14 @@ four cores) run at its sign-off, not in CI.
 | `make signoff-1250`, `make own-checks-1250` | `signoff run signoff/xcc_engine_1250.toml --record` and the own scripts on the grade's ECO database, with `make own-unloaded` |
 | `make grade-measure`, `make shift-gate-probe`, `make vt-report-1250` | failing endpoints by class under the grade's constraints; one port's checks through its clock gate in modes shift and func; the grade's threshold mix report |
 
-`make signoff` now runs the grade after release 1.1, and its time for
-all three levels has not been measured. Run r22 took the grade's stages
+`make signoff` runs the grade's stages and hand-off beside the two
+releases (7 threads against their 8) and its sign-off after theirs, since
+its `frozen` check reads release 1.1's ECO database. Its time for all
+three levels has not been measured. From r20's and r22's part times it
+should take about four hours: the releases' 203 minutes, then the grade's
+hand-off again (5) and its sign-off and own scripts (41), if the
+contention while both flows run costs no more than the rest of the five
+hours. Run r22 took the grade's stages
 to the ECO database in about 100 minutes on seven threads (synthesis and
 floorplan 4, placement 12, tree 10, global route 17, detailed route 27,
 final reports and ECO about 32), its hand-off in about 5, its sign-off in
