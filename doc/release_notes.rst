@@ -43,11 +43,14 @@ Status
 
 On run r22's build folder, ``signoff run signoff/xcc_engine_1250.toml
 --record`` passed every group but ``rebuilt``, which ran before the
-views were committed, and ``--release`` then ran every group again. The
-own scripts ran on the grade's ECO database. Their results and the
-release run's verdict are in the README and in ``runs/r22_grade_1250.rst``.
-One ``make signoff`` from a fresh clone through all three levels has not
-been run.
+views were committed, and ``--release`` then ended ``SIGNOFF PASS`` (31
+groups, ``rebuilt``, ``frozen``, ``equiv`` and ``record`` among them).
+Every own script passed on the grade's ECO database: scan shift through
+the eight chains, four-state reset on the netlist and the revision 2 RTL,
+threshold mix, clock figures at SS and FF, router count, no unloaded
+cell, the floorplan and scan check, and the stand-alone constraints
+against the grade's own (``runs/r22_grade_1250.rst``). One ``make
+signoff`` from a fresh clone through all three levels has not been run.
 
 .. list-table::
    :header-rows: 1

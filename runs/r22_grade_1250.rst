@@ -181,9 +181,40 @@ rising edge through, and two are the hold checks of ``rst_n`` and
 of the ICG's conditional arcs, so it stands in ``signoff/pending`` as a
 ``tool:`` row. Sign-off times those registers.
 
+Release run and own scripts
+===========================
+
+``signoff run signoff/xcc_engine_1250.toml --release -j 8`` on the same
+build folder, after ``make views-1250``, took 36 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 274 s
+    PASS  gatesim      24 of 24 items passed, 2170 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS xcc_engine_1250: 31 passed; not applicable: antenna, levels, faults
+
+``make own-checks-1250`` passed on the ECO database::
+
+    SCAN SHIFT PASS: 8 chains of 1352 to 1353 flops, 1609 cycles
+    RESET X PASS: six control outputs known at every clk edge from the end of their reset to 1000 cycles after both
+    VT MIX PASS: SLVT 1.8% (at most 35%), RVT 79.6% (at least 30%)
+    clk   slow: 10730 flop and 19 macro clock pins, insertion delay min 502.9 mean 536.1 max 560.8 ps, flop skew 43.5 ps
+    clk limits: skew 54 ps, insertion delay 585 ps
+    CLOCK FIGURES PASS: slow corner
+    clk   fast: 10730 flop and 19 macro clock pins, insertion delay min 304.0 mean 325.2 max 350.5 ps, flop skew 41.4 ps
+    CLOCK FIGURES PASS: fast corner
+    router violations 0
+    UNLOADED CELLS PASS: 91331 cells checked
+    PASS: floorplan and scan targets
+    HANDOFF SDC CHECK PASS: build/handoff/1250/constraints/xcc_engine_func_ss.sdc, 390 port slacks within 0.5 ps of constraints/1250/func.sdc, block setup 4.50 ps, hold 20.74 ps
+
+and the five other stand-alone files likewise (250 port slacks in mode
+``shift``). The reset check ran on the netlist and on the revision 2 RTL.
+``make own-unloaded-negative`` failed release 1.1's database on its five
+unloaded cells, as it must.
+
 Not checked in this run
 =======================
 
 - ``make signoff`` from a fresh clone through all three levels, and its
   time against the five hours of the plan.
-- The own scripts' results are in the section below once they ran.

@@ -22,17 +22,19 @@ accumulator east of it, beside the result and APB pins.
 ## Status
 
 **Release 1.2, the speed grade at 1.25 GHz (level `xcc_engine_1250`),
-passed every group of `signoff` and every own script on run r22's
-database; one `make signoff` of all three levels from a fresh clone has
-not been run yet.** Run r22 (commit d4c71c2's flow, seven threads) took
+ended `SIGNOFF PASS` in its release run (31 groups) with every own
+script passing on run r22's database; one `make signoff` of all three
+levels from a fresh clone has not been run yet.** Run r22 (commit d4c71c2's flow, seven threads) took
 revision 2 from synthesis to the ECO database at 800 ps in an empty build
 folder (`runs/r22_grade_1250.rst`):
 
 - `signoff run signoff/xcc_engine_1250.toml --record` passed 29 groups
   (`slack`, `clocks`, `frozen` against release 1.1, `equiv`, `ir`,
   `gatesim` among them) and failed `rebuilt` only, because the views were
-  copied to `views/1250/` after it started. `--release` on the same build
-  folder then ran every group; its verdict is under Release 1.2 below.
+  copied to `views/1250/` after it started. `signoff run
+  signoff/xcc_engine_1250.toml --release` on the same build folder then
+  ended **`SIGNOFF PASS`** (31 groups, `rebuilt`, `frozen`, `equiv` and
+  `record` among them) in 36 minutes on eight cores.
 - `make own-checks-1250` passed: scan shift through the eight chains,
   four-state reset on the netlist and on the revision 2 RTL, Vt mix,
   clock figures at SS and FF against the grade's 54 ps and 585 ps, router
