@@ -353,7 +353,9 @@ patched copy (`make eco1-unit`) beside `signoff run
 signoff/xcc_engine.toml --only lock,design,bench,mutants,coverage` (12 cores).
 Release 1.1's function groups (`make eco1-function`, about seven minutes on
 four cores) run at its sign-off, not in CI.
-`.ci/run` installs what is missing, calls it and prints the time it took.
+`.ci/run` installs what is missing, calls it and prints the time it took:
+24 min 6 s on a clean clone of 8eda3ca with an empty home folder, while a
+sign-off run on eight cores shared the machine.
 
 ## Building
 
