@@ -76,6 +76,12 @@ skew target, and its repair with SLVT admitted::
     ECO: 165 nets changed by the edits and the repair
     ECO: router violations after the route: 0
 
+.. image:: r22_routed.png
+
+The grade's ECO database (``make picture PICTURE_ODB=`` the grade's
+``6_final.odb``), one colour a unit: the units stand where release 1.1's
+do, in the same zones around the same macros.
+
 Margins by class
 ================
 
