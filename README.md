@@ -420,8 +420,10 @@ took 46 minutes.
 | `tb/` | the top-level testbench, unit benches, macro simulation models |
 | `model/` | bit-exact reference model and its figures |
 | `tests/cases/` | generated bench inputs and expected results, with the generator |
-| `constraints/` | SDC by mode |
-| `flow/` | ORFS settings and Tcl hooks |
+| `constraints/` | SDC by mode; `constraints/1250/` for the 1.25 GHz grade |
+| `flow/` | ORFS settings and Tcl hooks; `flow/1250/` for the grade's settings, its design file and its pre-route step |
+| `eco/` | release 1.1's patches, ECO scripts and design file |
+| `views/` | committed LEF and Liberty views of release 1.0, and of releases 1.1 (`views/eco1/`) and 1.2 (`views/1250/`) |
 | `scripts/` | own checks and generators |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes, threshold mix and throughput report, release note |
