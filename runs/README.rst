@@ -299,7 +299,7 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
-``r22_grade_1250.rst``.
+``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``.
 
 Run r19 rebuilt release 1.0 on a new machine with the same figures and
 byte-identical views, and made release 1.1 by a functional ECO on it.
@@ -322,3 +322,8 @@ repeated the first exactly (placement -76.61 ps, tree -0.63 ps and
 now also holds the rows of ``xcc_engine_1250`` from r22's ``--record``
 run.
 
+Run r23 started ``make signoff`` of all three levels from a fresh clone
+of 173b157 and was stopped during release 1.0's sign-off. Up to there
+every stage repeated r20 and r22 exactly, the grade's hand-off was
+byte-identical to r22's, and the two flows side by side took no longer
+than each alone.

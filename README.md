@@ -40,9 +40,14 @@ folder (`runs/r22_grade_1250.rst`):
   clock figures at SS and FF against the grade's 54 ps and 585 ps, router
   count, no unloaded cell, the floorplan and scan check, and six of six
   stand-alone constraint files.
-- Open: the fresh-clone `make signoff` of all three levels and its time
-  (the plan is five hours), and a CI run with the grade's placement in
-  it, whose time is in the closing lines of Test command. `signoff/pending`
+- Open: one whole `make signoff` of all three levels from a fresh clone.
+  Run r23 started it from 173b157 and was stopped during release 1.0's
+  sign-off: every stage repeated r20 and r22 exactly, the grade's
+  hand-off (LEF, Liberty, netlist, chains, six constraint files) was
+  byte-identical to r22's, and the grade's stages beside release 1.0's
+  cost neither any time (`runs/r23_fresh_clone_partial.rst`). The whole
+  run is estimated at about four hours. CI with the grade's placement
+  in it passed in 24 minutes (Test command). `signoff/pending`
   holds the cell count row (no target) and a `tool:` row on OpenSTA's
   clock gates in mode shift.
 
@@ -244,9 +249,10 @@ in `signoff/pending`.
   that the design review (G-1) asked of the loop. The fallback there, the
   macros fed from the net of the bank's write gates, was not needed and is
   not built.
-- Release 1.2 has not been rebuilt by `make signoff` from a fresh clone,
-  so neither its repeatability nor the five-hour time of all three levels
-  has been measured.
+- Release 1.2 has been rebuilt from a fresh clone to its hand-off (run
+  r23, byte-identical to r22), but no `make signoff` of all three levels
+  has ended, so its sign-off from a clean checkout and the five-hour time
+  are not measured.
 - In mode shift, port checks behind a clock gate are untimed in a plain
   OpenSTA session (156 of 408 on release 1.2, 158 on release 1.1), because
   OpenSTA 3.1.0 passes no rising edge through an ICGx1 whose test enable
