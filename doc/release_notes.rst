@@ -50,7 +50,9 @@ the eight chains, four-state reset on the netlist and the revision 2 RTL,
 threshold mix, clock figures at SS and FF, router count, no unloaded
 cell, the floorplan and scan check, and the stand-alone constraints
 against the grade's own (``runs/r22_grade_1250.rst``). One ``make
-signoff`` from a fresh clone through all three levels has not been run.
+signoff`` from a fresh clone through all three levels has not ended: run
+r23 was stopped during release 1.0's sign-off, after it had rebuilt the
+grade's hand-off byte-identical to r22's.
 
 .. list-table::
    :header-rows: 1
