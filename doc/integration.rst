@@ -706,6 +706,12 @@ What changes:
 - Static drop. The block's own drop is 2.06% on VDD and 1.75% on VSS at
   the workload's power (release 1.1: 1.89% on VDD), and the chip's grid budget
   must add it to its own.
+- Hold margin. The block's worst hold slack at FF is +5.1 ps (release
+  1.1: +5.4 ps), a scan step into lane 1, from the block's own extraction
+  with nothing around it. A flat timing run of the chip, with the
+  neighbours' wires beside the block's edge nets, can read it a few
+  picoseconds worse; no such run has been made here, so a chip that
+  times the engines flat must check hold inside them at FF.
 
 All figures are from run r22 and its sign-off run.
 

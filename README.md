@@ -253,6 +253,10 @@ in `signoff/pending`.
   r23, byte-identical to r22), but no `make signoff` of all three levels
   has ended, so its sign-off from a clean checkout and the five-hour time
   are not measured.
+- Hold inside the block at FF is +5.1 ps on release 1.2 and +5.4 ps on
+  release 1.1, measured with the block's own extraction alone. A flat
+  timing run of the chip can read it a few picoseconds worse; none has
+  been made (doc/integration.rst, Release 1.2 at 1.25 GHz).
 - In mode shift, port checks behind a clock gate are untimed in a plain
   OpenSTA session (156 of 408 on release 1.2, 158 on release 1.1), because
   OpenSTA 3.1.0 passes no rising edge through an ICGx1 whose test enable
