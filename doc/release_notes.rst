@@ -49,10 +49,17 @@ Every own script passed on the grade's ECO database: scan shift through
 the eight chains, four-state reset on the netlist and the revision 2 RTL,
 threshold mix, clock figures at SS and FF, router count, no unloaded
 cell, the floorplan and scan check, and the stand-alone constraints
-against the grade's own (``runs/r22_grade_1250.rst``). One ``make
-signoff`` from a fresh clone through all three levels has not ended: run
-r23 was stopped during release 1.0's sign-off, after it had rebuilt the
-grade's hand-off byte-identical to r22's.
+against the grade's own (``runs/r22_grade_1250.rst``). Run r24,
+one ``make signoff`` in a fresh clone of commit 2982667 with empty build
+and home folders, built and signed off all three levels in 207 minutes:
+``SIGNOFF PASS`` at ``xcc_engine`` (28 groups), ``xcc_engine_eco1`` (29)
+and ``xcc_engine_1250`` (29), every own script passing on the three
+databases, ``runs/signoff.csv`` rewritten unchanged and the hand-off
+views of all three levels byte-identical to the committed ones
+(``runs/r24_fresh_clone.rst``). ``signoff run signoff/xcc_engine_1250.toml --release`` on
+r24's build folder then ended ``SIGNOFF PASS`` (30 groups, ``rebuilt``,
+``frozen``, ``equiv`` and ``record`` among them; ``lock`` not applicable
+in the clone) in 21 minutes.
 
 .. list-table::
    :header-rows: 1

@@ -255,6 +255,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router, ECO route and sign-off DRC)
      - 81,834
      - 346.7 x 86.7
+   * - r24
+     - 2982667 (releases 1.0 and 1.1 as r20, the grade as r22)
+     - as r20 and r22
+     - ``make signoff`` from a fresh clone through all three levels: release 1.0 and the grade side by side to their hand-offs, release 1.0's and 1.1's sign-offs and own scripts, release 1.1's ECO and hand-off, the grade's sign-off and own scripts (r24_fresh_clone.rst)
+     - +3.65 (1.0), +1.17 (1.1), +4.5 (1.2), sign-off, SS, as r20 and r22
+     - 0
+     - 0 (sign-off, every corner and mode)
+     - 
+     - 0 (router and sign-off DRC)
+     - 82,385 (1.0), 81,834 (1.1 and 1.2)
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -299,7 +310,8 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r08_routed.rst``, ``r11_routed.rst``, ``r13_r14_clock.rst``,
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
-``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``.
+``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
+``r24_fresh_clone.rst``.
 
 Run r19 rebuilt release 1.0 on a new machine with the same figures and
 byte-identical views, and made release 1.1 by a functional ECO on it.
@@ -327,3 +339,12 @@ of 173b157 and was stopped during release 1.0's sign-off. Up to there
 every stage repeated r20 and r22 exactly, the grade's hand-off was
 byte-identical to r22's, and the two flows side by side took no longer
 than each alone.
+
+Run r24 was one ``make signoff`` of all three levels from a fresh clone
+of 2982667, in 207 minutes. It ended ``SIGNOFF PASS`` at ``xcc_engine``,
+``xcc_engine_eco1`` and ``xcc_engine_1250`` with every own script
+passing, rewrote ``signoff.csv`` unchanged and rebuilt the views of all
+three levels byte-identical to the committed ones. ``signoff run signoff/xcc_engine_1250.toml --release`` on
+r24's build folder then ended ``SIGNOFF PASS`` (30 groups, ``rebuilt``,
+``frozen``, ``equiv`` and ``record`` among them; ``lock`` not applicable
+in the clone) in 21 minutes.

@@ -23,8 +23,9 @@ accumulator east of it, beside the result and APB pins.
 
 **Release 1.2, the speed grade at 1.25 GHz (level `xcc_engine_1250`),
 ended `SIGNOFF PASS` in its release run (31 groups) with every own
-script passing on run r22's database; one `make signoff` of all three
-levels from a fresh clone has not been run yet.** Run r22 (commit d4c71c2's flow, seven threads) took
+script passing on run r22's database, and one `make signoff` of all
+three levels from a fresh clone (run r24, commit 2982667) ended `SIGNOFF
+PASS` at all three with every own script passing, in 207 minutes.** Run r22 (commit d4c71c2's flow, seven threads) took
 revision 2 from synthesis to the ECO database at 800 ps in an empty build
 folder (`runs/r22_grade_1250.rst`):
 
@@ -40,13 +41,18 @@ folder (`runs/r22_grade_1250.rst`):
   clock figures at SS and FF against the grade's 54 ps and 585 ps, router
   count, no unloaded cell, the floorplan and scan check, and six of six
   stand-alone constraint files.
-- Open: one whole `make signoff` of all three levels from a fresh clone.
-  Run r23 started it from 173b157 and was stopped during release 1.0's
-  sign-off: every stage repeated r20 and r22 exactly, the grade's
-  hand-off (LEF, Liberty, netlist, chains, six constraint files) was
-  byte-identical to r22's, and the grade's stages beside release 1.0's
-  cost neither any time (`runs/r23_fresh_clone_partial.rst`). The whole
-  run is estimated at about four hours. CI with the grade's placement
+- Run r24, `make signoff` in a fresh clone of 2982667 with empty build
+  and home folders, ended `SIGNOFF PASS` at `xcc_engine` (28 groups),
+  `xcc_engine_eco1` (29) and `xcc_engine_1250` (29) with every own script
+  passing on the three databases, in 207 minutes. It rewrote
+  `runs/signoff.csv` unchanged and rebuilt the views of all three levels
+  byte-identical to `views/`, `views/eco1/` and `views/1250/`
+  (`runs/r24_fresh_clone.rst`). The `lock` group has nothing to compare
+  in a clone's folder and was not applicable there; `signoff lock` in
+  the checkout gives LOCK PASS. `signoff run signoff/xcc_engine_1250.toml --release` on r24's
+  build folder then ended `SIGNOFF PASS` (30 groups, `rebuilt`, `frozen`,
+  `equiv` and `record` among them; `lock` not applicable in the clone)
+  in 21 minutes. CI with the grade's placement
   in it passed in 24 minutes (Test command). `signoff/pending`
   holds the cell count row (no target) and a `tool:` row on OpenSTA's
   clock gates in mode shift.
@@ -249,10 +255,6 @@ in `signoff/pending`.
   that the design review (G-1) asked of the loop. The fallback there, the
   macros fed from the net of the bank's write gates, was not needed and is
   not built.
-- Release 1.2 has been rebuilt from a fresh clone to its hand-off (run
-  r23, byte-identical to r22), but no `make signoff` of all three levels
-  has ended, so its sign-off from a clean checkout and the five-hour time
-  are not measured.
 - Hold inside the block at FF is +5.1 ps on release 1.2 and +5.4 ps on
   release 1.1, measured with the block's own extraction alone. A flat
   timing run of the chip can read it a few picoseconds worse; none has
@@ -397,12 +399,14 @@ sign-off run on eight cores shared the machine.
 
 `make signoff` runs the grade's stages and hand-off beside the two
 releases (7 threads against their 8) and its sign-off after theirs, since
-its `frozen` check reads release 1.1's ECO database. Its time for all
-three levels has not been measured. From r20's and r22's part times it
-should take about four hours: the releases' 203 minutes, then the grade's
-hand-off again (5) and its sign-off and own scripts (41), if the
-contention while both flows run costs no more than the rest of the five
-hours. Run r22 took the grade's stages
+its `frozen` check reads release 1.1's ECO database. For all three
+levels from a fresh clone it took 207 minutes in run r24 (commit
+2982667): release 1.0 routed at 64 minutes, its ECO database at 85, its
+hand-off at 94, its sign-off ended at 116 and its own scripts at 121;
+the grade routed at 77, its ECO database at 103 and its hand-off at 112,
+beside release 1.0; release 1.1's ECO, hand-off, sign-off and own scripts
+from 123 to 174; then the grade's hand-off again (4 minutes), its
+sign-off (20) and its own scripts (9) (`runs/r24_fresh_clone.rst`). Run r22 took the grade's stages
 to the ECO database in about 100 minutes on seven threads (synthesis and
 floorplan 4, placement 12, tree 10, global route 17, detailed route 27,
 final reports and ECO about 32), its hand-off in about 5, its sign-off in
