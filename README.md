@@ -53,7 +53,7 @@ folder (`runs/r22_grade_1250.rst`):
   build folder then ended `SIGNOFF PASS` (30 groups, `rebuilt`, `frozen`,
   `equiv` and `record` among them; `lock` not applicable in the clone)
   in 21 minutes. CI with the grade's placement
-  in it passed in 24 minutes (Test command). `signoff/pending`
+  in it passed in 20 min 14 s on 1f24de5 (Test command). `signoff/pending`
   holds the cell count row (no target) and a `tool:` row on OpenSTA's
   clock gates in mode shift.
 
@@ -366,8 +366,9 @@ signoff/xcc_engine.toml --only lock,design,bench,mutants,coverage` (12 cores).
 Release 1.1's function groups (`make eco1-function`, about seven minutes on
 four cores) run at its sign-off, not in CI.
 `.ci/run` installs what is missing, calls it and prints the time it took:
-24 min 6 s on a clean clone of 8eda3ca with an empty home folder, while a
-sign-off run on eight cores shared the machine.
+20 min 14 s on a clean clone of 1f24de5 with an empty home folder and
+nothing else running (24 min 6 s on 8eda3ca while a sign-off run on eight
+cores shared the machine).
 
 ## Building
 
