@@ -20,7 +20,10 @@ Release 1.2 is a speed grade of release 1.1: interface revision 2 with
 release 1.1's, so a frame takes 8,192 cycles plus conflict stalls
 (6.55 us). It drops into the chip floorplan in place of release 1.1. Its
 views are committed under ``views/1250/``, and its sign-off level is
-``xcc_engine_1250``. It comes from run r22.
+``xcc_engine_1250``. It comes from run r22, built from commit d4c71c2
+(``make eco-1250``), and its views are those of the same commit. The plan
+and its review are in the specification (Speed grade at 1.25 GHz) and the
+design review (G-1 to G-8).
 
 Changes
 -------
@@ -37,6 +40,10 @@ Changes
   static drop change at the chip (integration notes, Release 1.2).
 - The grade's netlist holds no cell without a load (``make
   own-unloaded``). Release 1.1's replaced cones are not in it.
+- No RTL change was needed. Release 1.1 timed at 800 ps missed 1,795
+  endpoints, the worst at -87.8 ps (run r21, ``make grade-measure``).
+  Synthesis at 800 ps gives release 1.1's netlist exactly, and the tree's
+  repair with SLVT, the global-route repair and the ECO closed every class.
 
 Status
 ------
@@ -93,8 +100,10 @@ Release 1.1
 ===========
 
 Release 1.1 is release 1.0 with the error interrupt of interface revision
-2, made as a functional ECO on release 1.0's ECO database (run r19). Its
-views are committed under ``views/eco1/``. The sections after this one
+2, made as a functional ECO on release 1.0's ECO database (run r19) from
+commit c2f2205 (``eco/``, ``make eco1``), and made again with the same
+result in run r20 from a fresh clone of cdfe06b. Its views are committed
+under ``views/eco1/`` in commit c2f2205. The sections after this one
 describe release 1.0, which stands as it was and is still rebuilt by
 ``make signoff``.
 
@@ -114,7 +123,9 @@ Changes
 - The constraints handed off with release 1.1 stand alone: the clock
   arrivals that the port budgets count from are numbers for each mode and
   corner, written by ``make handoff-sdc`` from the ECO database
-  (integration notes, Constraints in release 1.1).
+  (integration notes, Constraints in release 1.1). ``make
+  handoff-sdc-check`` matched every port slack to release 1.0's
+  constraints with the sign-off helper within 0.5 ps.
 
 Status
 ------
@@ -188,6 +199,13 @@ router violation. The route left -21.4 ps of setup on read paths of
 swapped from RVT to their LVT twins, which have the same footprint. The
 run record is ``runs/r19_eco1.rst``.
 
+.. image:: ../runs/r19_eco1_routed.jpg
+
+The picture (``make picture-eco1``) is r19's routed ECO database round the
+new cells, which are selected (yellow outlines). They form two groups in
+the south bank channels either side of a bank buffer, where ``core_regs``
+lies.
+
 Known weaknesses of release 1.1
 -------------------------------
 
@@ -206,8 +224,25 @@ Known weaknesses of release 1.1
   saturated bin updated in every cycle) keeps it set while it lasts. The
   interface specification (Firmware use) gives the workaround.
 
+Release 1.0
+===========
 
-, from a fresh clone with an empty build folder,
+Release 1.0 is r17's ECO database, handed off through the views committed
+in 9cb2822 and the documents of 31c315b.
+
+.. image:: ../runs/r17_routed.png
+
+The picture (``make picture``) is r17's ECO database, one colour per unit:
+the two remap lanes (greens) in the input zone at the west end, the eight
+bank buffers in four columns with their logic in the channels, the FFT
+(purple) and the separation (cyan) around the spectrum buffer, the
+running-sum macro upright at the start of the accumulate zone, and the
+divider and the accumulator east of it, beside the result and APB pins.
+
+Status
+------
+
+``make signoff`` of run r17, from a fresh clone with an empty build folder,
 ended ``SIGNOFF PASS`` (27 groups), and every own script passed (scan
 shift, four-state reset, threshold mix, clock figures, router count after
 the ECO route). ``signoff run signoff/xcc_engine.toml --release`` on the
@@ -215,9 +250,9 @@ same build folder, from a checkout of commit 1a29546, ended ``SIGNOFF
 PASS``: 30 groups passed, the lock and the rebuilt views among them, and
 four were not applicable (frozen, antenna, levels, faults).
 
-One item stands open in ``signoff/pending``, and it is no target: the
-cell count of 82,385 at synthesis is well above the statement of work's
-estimate of about 50,000, within the locked ceiling of 100,000.
+Of the rows in ``signoff/pending``, one concerns release 1.0, and it is
+no target: the cell count of 82,385 at synthesis is well above the statement
+of work's estimate of about 50,000, within the locked ceiling of 100,000.
 
 Contents
 ========
@@ -388,6 +423,22 @@ Known weaknesses
 - Copies stacked at exactly the die height put their pins off the chip's M4
   track grid, since 86.670 um is not a whole number of 0.048 um tracks.
 - The cell count is well above the estimate of about 50,000, within the
-  locked ceiling of 100,000. Only ``ANGLES = 64`` is built.
+  locked ceiling of 100,000. Only ``ANGLES = 64`` is built, fixed without a
+  trial synthesis at 32 or 128 (specification, Size).
 - Two mutants survive the top-level testbench within sign-off's bars, and
-  both are equivalent (README).
+  both are equivalent. Inverting one address bit of the bank clear after
+  reset (``bin_bank``, ``init_addr[5]``) only reorders the 128 clear
+  writes, each still writes zero once, and nothing else writes the buffer
+  during the clear. Losing the reset of ``spec_sep``'s ``feed_first``
+  differs only in the cycle after the first reset edge, and the pulse it
+  leaves writes one entry of ``xform_ctrl``'s tag store, which the first
+  block writes again before any read.
+- A third mutant, a reset value of 1 for the valid flag of ``corr_div``'s
+  seventh stage (``g_stage[7].valid_q``), survived once the timing changes
+  of commit 9108557 moved the cycle at which a stale quotient sits there.
+  It is now caught by ``+test=divider_reset``, which resets the core in
+  each of 24 cycles while ring 1's second-pass words of ``far_center``
+  reach the divider. With that reset value, 4 of the 24 resets let a
+  clamped quotient out, and ``STATUS`` reads ``QUOT_CLAMP`` after the bank
+  clear. The window is a fixed cycle count after the last beat, so a
+  change to the transform schedule can move it away again.

@@ -200,6 +200,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router, ECO route by the router's count, and sign-off DRC)
      - 82,385
      - 346.7 x 86.7
+   * - r18
+     - 97b848e
+     - as r15
+     - ``make signoff`` from a fresh clone: routed, ECO, hand-off, whole sign-off; own scripts without a result (r16_r17_routed.rst)
+     - +3.65 after the ECO (sign-off, SS), as r17
+     - 0 after the ECO
+     - 0 after the ECO (sign-off, every corner and mode)
+     - 0 (19.08% usage)
+     - 0 (router, ECO route and sign-off DRC)
+     - 82,385
+     - 346.7 x 86.7
    * - r19
      - 0b12d14
      - as r15
@@ -313,8 +324,16 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
 ``r24_fresh_clone.rst``.
 
-Run r19 rebuilt release 1.0 on a new machine with the same figures and
-byte-identical views, and made release 1.1 by a functional ECO on it.
+Run r18 was ``make signoff`` from a fresh clone of 97b848e on eight
+threads, with empty build and home folders. It rebuilt r17's database:
+every ECO line was r17's, the netlist, LEF, Liberty views and scan chain
+order were byte-identical, the SPEF differed only in its date line and the
+GDS only in its time stamps. Sign-off ended ``SIGNOFF PASS`` (28 groups)
+with r17's recorded figures, and the own scripts have no result.
+
+Run r19 rebuilt release 1.0 on a new machine, from an empty build folder
+and 0b12d14's sources, with the same figures and byte-identical views, and
+made release 1.1 by a functional ECO on it in separate make calls.
 Both levels ended ``SIGNOFF PASS``, and ``signoff.csv`` holds the rows of
 both.
 
@@ -348,3 +367,17 @@ three levels byte-identical to the committed ones. ``signoff run signoff/xcc_eng
 r24's build folder then ended ``SIGNOFF PASS`` (30 groups, ``rebuilt``,
 ``frozen``, ``equiv`` and ``record`` among them; ``lock`` not applicable
 in the clone) in 21 minutes.
+
+``make signoff`` of release 1.0 alone from a fresh clone took 199 minutes
+in r13 and 265 minutes in r18, on the machines of those runs. In r15, with
+no non-default rule on the clock nets, detailed routing took 56 minutes and
+14.5 GB (29.4 GB in r13), and the run reached the ECO in 155 minutes on a
+machine shared with other runs. r17 reached the ECO in about 2 h 20 min
+(detailed routing 50 minutes, 14.5 GB), and its release sign-off run took
+46 minutes. r22 took the grade's stages to the ECO database in about 100
+minutes on seven threads (synthesis and floorplan 4, placement 12, tree
+10, global route 17, detailed route 27, final reports and ECO about 32),
+its hand-off in about 5, its ``--record`` sign-off in 30 and its own
+scripts in about 11. Both levels of r20 took 201.5 minutes and all three
+levels of r24 took 207 minutes, with the time of every part in their
+records.
