@@ -541,3 +541,193 @@ the fallback is not built. ``m_axis_tready`` (G-2) has +8.6 ps, and hold
 at FF after the last repair is +5.1 ps (G-4). Sign-off's port, clock,
 crossing, power and drop groups passed (G-2, G-5, G-7), and the clock
 figures were 43.5 ps of skew and 560.8 ps of insertion at SS (G-8).
+
+Spare cells (release 1.3)
+=========================
+
+The plan's section Spare cells was reviewed by readers who had no part in
+it. They worked each case through the plan and recomputed its figures from
+the kit's Liberty at SS and LEF, from release 1.2's routed database with its
+extraction at SS and FF, and from a placed trial of the clusters (123
+clusters). One tied cluster was also added to release 1.2's database in
+memory and timed, to see what the timer makes of it. S-1 to S-7 are
+faults, and the rows marked "none" are cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - The budget's cell delays. At SS, with a 20 ps input slew and one
+       flop pin of load, the Liberty gives ``INVx1`` 13 to 15 ps,
+       ``NAND2x1`` 14 to 20 ps, ``BUFx2`` 30 to 33 ps, ``XOR2x1`` 15 to
+       38 ps and ``AO22x1`` (RVT) 32 to 42 ps, before the 5% derate, where
+       the plan allows 15 to 30 ps. A register fix through the spare
+       ``AO22x1`` at 20 um takes 22 ps on the first leg and 51 to 61 ps for
+       the mux driving 20 um and a flop, 77 to 87 ps with the derate, not
+       70 ps. A leg driven by a spare ``BUFx2`` costs 11 ps of wire (20 um
+       at 3.2 ps/fF), plus the buffer's own 30 ps, not 22 ps. Halving the
+       distance does not double the clusters: a 7 um half diagonal needs a
+       grid of about 13 by 47, six times as many.
+     - moderate
+     - Give the budget by cell kind, from the Liberty with the derate: at
+       20 um about 61 ps for ``INVx1``, 67 ps for ``NAND2x1``, 77 ps for
+       ``XOR2x1`` and 87 ps for ``AO22x1`` (RVT), and state the claim
+       against those bars. Restate the cluster count against distance.
+     - ``make spare-report``
+   * - S-2
+     - A new register read back in ``core_regs`` (a flop, an inverter and
+       an ``AO22x1`` spliced after the read mux). At 800 ps the grade's
+       ``ack_rdata`` bits have +23.0 ps (bit 23), +27.9 (11), +30.1 (18),
+       +31.5 (3), +38.4 (20) and +44.5 ps (5) at SS, and 23 of the 32 are
+       under 70 ps. Each bit's last stage is an LVT gate beside its flop
+       (``OA21x2`` on 20 bits). In the trial the nearest LVT ``AO22x1`` lies
+       4 to 9 um from both, which adds 30 to 45 ps, so bits 23, 11, 18 and
+       3 fail on every arc and bits 20 and 5 on the slowest. Even with no
+       wire the LVT ``AO22x1`` takes 25 to 33 ps with the derate, more than
+       bit 23's slack. A metal-only change cannot swap Vt or size cells,
+       which is how release 1.1 closed this path (16 LVT swaps, run r19),
+       so "the LVT cells, a buffer or a nearer cluster" do not close it.
+     - serious
+     - Give the ``core_regs`` clusters an SLVT ``AO22x1`` and
+       ``NAND2x1`` (``AO22x1`` in SLVT is 19 to 26 ps at the same load,
+       before the derate). Say that a read-back term joins the read mux at an input whose own
+       slack covers the spare, never after the last stage. List the bits
+       that cannot take a stage in metal alone, and say in the release
+       notes that a fix on them needs the base layers.
+     - ``make spare-report`` (each ``ack_rdata`` bit's slack against the
+       delay through its nearest LVT and SLVT mux); ``signoff`` timing
+       on the ECO database
+   * - S-3
+     - The register fix. ``SDFHx1`` has ``CLK``, ``D``, ``SE``, ``SI`` and
+       only a ``QN`` output, with no reset pin, and every register of
+       ``core_regs`` has a synchronous reset and an enable
+       (``$_SDFFE_PP0P_``). A reset, enabled bit is
+       ``NOR2(rst, AOI22(en, wd, en_n, q))``, which needs ``INVx1`` for
+       ``en_n``, ``INVx2`` for ``q`` from ``QN``, ``AOI22x1`` and
+       ``NOR2x1``, and a further gate to read it back. That is four or
+       five gates, not a mux and an inverter. Each further bit needs
+       another cluster's flop, and the trial has six spare flops within
+       20 um of the read data registers.
+     - minor
+     - State the register bit as a flop, two inverters, an ``AOI22x1``
+       and a ``NOR2x1``, with a read gate, and say that a register of
+       more than one bit takes one cluster a bit. The mix holds one bit a
+       cluster as it stands.
+     - ``make spare-report`` (spare flops within 20 um of each
+       ``core_regs`` register)
+   * - S-4
+     - Sign-off's ``frozen`` check keeps ``clock_tree`` for release 1.3,
+       and that item compares every cell with a clock pin and what drives
+       it. Each tied spare flop is therefore a new sink, on its tie net,
+       123 in the trial, and the check fails although no tree cell moved.
+       The plan's "the clock tree does not see the spares" is true of the
+       timer, not of this comparison.
+     - moderate
+     - Name the spare flops (``spare_c*_flop``) as the only clock tree
+       change that release 1.3 allows, with its reason, in the
+       ``[frozen]`` table of the spare level.
+     - ``signoff`` frozen
+   * - S-5
+     - The project's own checks on release 1.3. ``check_floorplan.tcl``
+       counts every ``SDFH`` cell as a scan flop, so on the trial it finds
+       10,819 flops in the chains against 10,942 ``SDFH`` cells and fails.
+       The unloaded-cell check finds 2,091 spares with open outputs.
+       OpenSTA's ``check_setup -verbose`` lists each tied ``CLK`` as an
+       unclocked register pin, which ``flow/check_placed.tcl`` reports as
+       a failure. The plan does not say how these checks treat spares.
+     - moderate
+     - The plan states that spares are known by name (``spare_c*``):
+       the scan count leaves out flops whose ``CLK`` is on a spare tie net,
+       the unloaded check leaves out ``spare_c*`` cells, and a negative
+       run shows that an unloaded cell of release 1.2 still fails.
+       ``check_placed.tcl`` is never run on a database with spares.
+     - ``make own-checks-spare``; ``make own-unloaded-spare-negative``
+   * - S-6
+     - A used spare flop joins a chain "ahead of its neighbour on that
+       leaf". The grade's chains hold 1,353 flops in three and 1,352 in
+       five (10,819), so a flop joined to a long chain gives 1,354 against
+       1,352, and the scan check (lengths within one flop) and the eight
+       balanced chains fail. A spare flop left out of the chains and
+       listed as unscanned breaks full scan.
+     - moderate
+     - A used spare flop joins a short chain, ahead of a ``clk`` flop of
+       that chain on the same ungated leaf, not beside a lockup latch nor
+       at a chain end (as E14 and E15). A change that needs more flops
+       in one place than there are short chains near it is not made in
+       metal. Drop the unscanned option.
+     - scan checks of ``check_floorplan.tcl`` and ``make own-scan`` on
+       the ECO database with its chain order file
+   * - S-7
+     - The count. The grid is 5 by 21, and 100 of its 105 cells hold
+       standard cells, so the grid alone gives the plan's "about 100"
+       before the ``core_regs`` and result path grids and the cells added
+       for cover. Fifteen of the 100 centres lie inside a macro (the eight
+       bank macros and the running-sum macro). The trial has 123 clusters,
+       2,091 spares and 123 ties (2,214 cells, spares 2.3% of 92,183),
+       against 1,700 and 1.8%.
+     - minor
+     - Give the count as the trial's, and say that it follows from the
+       rule rather than being a target.
+     - ``make spare-report``
+   * - S-8
+     - Covering distance on the real core (342.846 by 85.590 um). Five
+       rows of 17.118 um, and columns of at most 16.88 um to keep the half
+       diagonal at 17 um, give 21 columns of 16.326 um. The half diagonal
+       is 16.72 um, and with 3 um of spread the farthest cell is 19.72 um
+       away, under 20 um. In the trial, clusters in the channels between
+       bank macros spread up to 11.6 um from their middle, and the added
+       clusters took up the rest. The worst cell (``u_xform/_3030_``,
+       beside bank 2's buffer A) is 19.9 um from its nearest complete
+       cluster. The transform zone is not the
+       tight one: it has 11,000 um of free row and 1,583 free runs of a
+       flop's 25 sites, the most of any zone. Holds.
+     - none
+     - No change, except that the step that adds clusters at a cell's own
+       place stops with an error when such a cluster cannot be completed
+       within 20 um, rather than looping.
+     - ``make spare-report`` (worst covering distance and its cell)
+   * - S-9
+     - Fill after a spare. ``FILLERxp5`` is one site wide, so every gap
+       refills, and the grade already holds 31,000 of them. The kit's deck
+       has no width or spacing rule on the Vt layers, only that LVT, SLVT
+       and SRAM Vt never overlap, and the grade abuts RVT, LVT and SLVT
+       cells and fill and passed DRC. Spares take only fill and decap
+       sites, so none of the 4,738 taps moves and the 30 um latch-up rule
+       is met as before. The trial removed 2.7% of the decap row (34,628 to
+       33,704 um), which the static drop does not count. Holds.
+     - none
+     - No change. The refill uses the grade's own fill list in all three
+       Vt.
+     - ``signoff`` drc, placement and ir
+   * - S-10
+     - Tie cells and the logic checks. One ``TIELOx1`` holds 40 input
+       pins (four on the flop, 36 on the 16 gates), 32.5 fF at SS.
+       ``TIELOx1`` has no ``max_capacitance``, ``max_fanout`` or timing
+       arc in the kit's Liberty, and the grade sets no such limit, so
+       ``electrical`` has nothing to judge. The timer reads the tie's
+       constant function, so ``CLK`` and ``D`` are 0, and ``constrained``
+       and ``crossings`` skip constant clock pins. ``structure`` judges
+       constant outputs and unread inputs at the block's ports only, and
+       every spare input is driven. ``equiv`` compares only registers that
+       an output or a macro can see, which no spare flop is. Holds. The
+       plan's "each input goes to its own ``TIELOx1``" reads as one tie
+       per pin, against the table's one tie a cluster.
+     - none
+     - Reword the tie-off to one ``TIELOx1`` a cluster.
+     - ``signoff`` structure, equiv, electrical, constrained and
+       crossings
+   * - S-11
+     - Metal only. Cell pins are on M1 and the router starts at M2, so
+       taking an input off its tie net, and wiring a used flop's ``CLK``
+       to a leaf, ``SE`` to ``scan_en`` and ``SI`` and ``QN`` into a chain,
+       are all cuts and wires on V1 and above. ``base_layers`` compares
+       cells and their places, fill included. Holds.
+     - none
+     - No change.
+     - ``signoff`` frozen (``base_layers``) on the ECO database

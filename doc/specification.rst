@@ -16,8 +16,9 @@ outside are tabulated in the interface specification, and the review
 findings are kept in the design review table.
 
 This is revision 2, for release 1.1, which is a functional ECO on release
-1.0, and for release 1.2, its speed grade at 1.25 GHz (see Speed grade at
-1.25 GHz). The implementation figures below are those of release 1.0.
+1.0, for release 1.2, its speed grade at 1.25 GHz (see Speed grade at
+1.25 GHz), and for release 1.3, the grade with spare cells (see Spare
+cells). The implementation figures below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,9 @@ This is revision 2, for release 1.1, which is a functional ECO on release
    * - 2
      - 1.2
      - speed grade, ``clk`` at 800 ps, function unchanged
+   * - 2
+     - 1.3
+     - release 1.2 with spare cells, function unchanged
 
 Clocks, sizes and rates
 =======================
@@ -60,9 +64,12 @@ Clocks, sizes and rates
 Size
 ----
 
-The sizing parameter ``ANGLES`` (64 planned, 32 to 128 accepted after trial
-synthesis) is fixed at 64, with ``RINGS`` = 1024 / ``ANGLES``. The planned
-size was an estimate of about 50,000 cells. The synthesized netlist has
+The sizing parameter ``ANGLES`` is fixed at 64, the planned value, with
+``RINGS`` = 1024 / ``ANGLES``. The statement of work accepts 32 to 128 after
+a trial synthesis, but 64 was fixed without a trial synthesis at 32 or at
+128. The estimate at the end of this section, worked from the unit counts
+below, is all that stands for that trial. The planned size was an estimate
+of about 50,000 cells. The synthesized netlist has
 82,385 standard cells and the ten macros (run r07; the synthesis report's
 82,395 counts the macros as cells), which is 65% over the estimate and within the locked ceiling of
 100,000. The outline was sized from this count at RTL freeze, and no function
@@ -141,12 +148,63 @@ We keep ``ANGLES`` at 64 for these reasons:
 
 - A frame takes 8,192 cycles however the 1,024 bins are split, so the choice
   moves the size and never the throughput.
-- At 32 the FFT loses one stage and half of its delay lines, but ``RINGS``
-  doubles to 32, and so do the ring thresholds and the comparators of both
-  lanes. Run r01 judged the saving small against the cells over the
-  estimate. 32 was never synthesized.
+- At 32 the FFT loses one of its six stages and half of its delay lines, but
+  ``RINGS`` doubles to 32, and so do the ring thresholds and the comparators
+  of both lanes. The estimate below gives no saving.
 - At 128 a ring's spectrum (128 complex words of 44 bits) no longer fits the
-  64x64 spectrum buffer, and the FFT gains a stage.
+  64x64 spectrum buffer, and the FFT gains a stage. By the same counts
+  (estimate), the 64 added words of delay line (2,816 flops) alone cancel
+  the 2,800 cells saved by eight fewer comparators in each lane and 256
+  fewer threshold bits, before a seventh butterfly, a third twiddle rotation
+  and a spectrum buffer of twice the depth, which the table cannot price.
+
+The estimate at 32 angles is worked from the run r15 counts above. It is
+not a synthesis result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at 32 angles
+     - Derived from
+     - Cells (estimate)
+   * - FFT delay lines cut from 63 to 31 words of 44 bits
+     - The lines hold 32 + 16 + 8 + 4 + 2 + 1 words, 2,772 of the FFT's
+       3,599 flops, at one cell a bit.
+     - -1,408
+   * - One of the FFT's six butterflies removed
+     - The FFT less its multiplier (6,137) and its delay lines is 14,404
+       cells, and a sixth of that bounds one butterfly.
+     - up to -2,400
+   * - 16 more ring comparators in each lane
+     - 32 comparators at about 125 cells each
+     - +4,000
+   * - 16 more 32-bit ring thresholds in ``core_regs``
+     - The thresholds are 512 of its 878 flops. Doubling them adds 512 flops
+       with their load and read selects, about three cells a bit.
+     - +1,500
+   * - Net
+     -
+     - about +1,700
+
+The estimate assumes the following:
+
+- The twiddle multiplier (``fft_cmul``) and the constant rotation keep their
+  size. A 32-point radix-2^2 FFT still needs one general rotation
+  and one constant rotation (at L = 8 in place of L = 16).
+- The six butterflies share the 14,404 cells with the constant rotation, the
+  twiddle table and the controls, so a butterfly is smaller than 2,400 cells
+  and the FFT's saving is overstated rather than understated.
+- The table does not split ``ring_calc`` from its lane, so the comparator is
+  counted from its structure. A 32-bit compare tree as ``ring_calc`` builds
+  it takes 32 XNOR and 32 AND cells at the leaves, 31 tree nodes of about two
+  cells each and one result flop, about 125 cells.
+- Every other unit keeps its size, because it works per bin or per ring word
+  and the bin count, the banks and the macros do not change. Scan, the clock
+  tree and repair grow with the cells.
+
+By this estimate 32 angles would add about 1,700 cells (2% of the 82,385),
+not save them. The comparators would have to map to half the assumed size
+before 32 saved anything, and even then about 300 cells.
 
 Data flow
 =========
@@ -1004,6 +1062,229 @@ share of LVT and SLVT cells. Release 1.0 drew 97.5 mW at TT with the
 workload's activity and dropped 1.89% on its grid at SS, so the grade's
 drop is estimated at about 2.2%, under the 3% limit, on the same grid and
 with the same macro powers.
+
+Spare cells
+===========
+
+Release 1.3 is release 1.2 with spare cells in its free sites, so that a
+late functional fix can be made in metal alone, with the base layers of all
+eight copies kept. Every cell of release 1.2 stays where it is, the
+outline, pins, pin order and port names are unchanged, and the clock tree,
+scan chains and timing paths do not see the spares. Release 1.3 is the
+database that a later metal-only change starts from.
+
+Mix
+---
+
+Release 1.1's functional change is the only fix made on this design so
+far. Its cones were synthesized anew, 302 gates, and it added two flops
+and 16 load buffers, then swapped 16 cells of the read mux to LVT to close
+setup (run r19). The gates of the cones by kind were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Of which LVT
+   * - buffers (``BUFx2`` 87, ``BUFx3`` 23, ``BUFx4f`` 6, ``BUFx6f`` 4)
+     - 120
+     - 99
+   * - inverters (``INVx1``, ``INVx2``)
+     - 43
+     - 5
+   * - ``NAND2``, ``NAND3``
+     - 30
+     - 2
+   * - ``NOR2``
+     - 8
+     - 0
+   * - ``AND2`` to ``AND5``, ``OR2`` to ``OR4``
+     - 41
+     - 15
+   * - ``AO``, ``OA``, ``AOI`` and ``OAI`` gates
+     - 59
+     - 10
+   * - ``XOR2``
+     - 1
+     - 0
+
+A fix made in metal does not rebuild a cone. It rewires the logic that is
+there and adds a few gates. The scan flop has only a ``QN`` output and no
+reset, and every register of ``core_regs`` has a synchronous reset and an
+enable, so one new register bit is a flop, an inverter for ``QN``, an
+inverter for the enable, an ``AOI22x1`` and a ``NOR2x1`` (reset and hold
+in one stage), and a gate to read it back. A register of more than one
+bit takes one cluster a bit. A select is an ``AO22`` with an inverter,
+because the library has no two-input mux, a counter fix an ``XOR2`` and a
+carry gate, and a decode fix a ``NAND2``, ``NOR2`` or an ``AOI``/``OAI``
+gate. Release 1.1's 16 load buffers show that a new load on a busy net
+needs a buffer, and its LVT swaps that a fix in a register read path needs
+fast cells. A cluster therefore holds one of each cell below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Vt
+     - Use
+   * - flop
+     - ``SDFHx1``
+     - RVT
+     - a register fix, the same scan flop as every other flop
+   * - inverter
+     - ``INVx1``, ``INVx2``
+     - RVT
+     - polarity, select of a mux, a stronger copy
+   * - buffer
+     - ``BUFx2``, ``BUFx4f``
+     - RVT
+     - a new load on a busy net, a long metal-only wire
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - RVT
+     - decode, enables, any gate by composition
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - RVT
+     - an enable or a condition in one stage
+   * - XOR
+     - ``XOR2x1``
+     - RVT
+     - counters, compares, parity
+   * - mux
+     - ``AO22x1``
+     - RVT
+     - two-way select with an inverter
+   * - LVT share
+     - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``AO22x1``
+     - LVT
+     - a fix on a path with little slack, such as the register read mux
+   * - tie
+     - ``TIELOx1``
+     - RVT
+     - holds every input of the cluster
+
+That is 17 spare cells and one tie cell, 140 sites (7.6 um of row). Gates
+are of the smallest drive that the library offers at full height, apart
+from the second inverter and buffer, and the LVT share is a quarter of the
+logic spares, against release 1.2's 18.6% of LVT cells (run r24).
+
+Count and spread
+----------------
+
+A fix that uses a spare runs a wire from its source to the spare and one
+back to its load, each about as long as the distance to the cluster. At SS
+an ``INVx1`` (RVT) drives 6.4 ps/fF and a ``BUFx2`` 3.2 ps/fF (the kit's
+Liberty), and a signal wire is 0.173 fF/um (the platform's signal RC), so
+each um of distance costs about 1.1 ps on each leg with an x1 driver. Wire
+resistance adds under 1 ps at these lengths. The covering distance is set
+at 20 um (Manhattan, cell centre to the farthest cell of the cluster).
+
+A fix through one spare at that distance costs the path the two legs and
+the spare's own delay. From the Liberty at SS, with a 20 ps input slew,
+one flop pin of load and the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Own delay (ps)
+     - Fix at 20 um (ps)
+   * - ``INVx1``
+     - 13 to 15
+     - about 61
+   * - ``NAND2x1``
+     - 14 to 20
+     - about 67
+   * - ``XOR2x1``
+     - 15 to 38
+     - about 77
+   * - ``AO22x1`` (RVT)
+     - 32 to 42
+     - about 87
+   * - ``AO22x1`` (SLVT)
+     - 19 to 26
+     - about 65
+
+A path with that much slack takes the fix from any cluster. A tighter one
+needs a nearer cluster, an LVT or SLVT spare, or a spare buffer on the
+long leg (11 ps of wire at 20 um, plus its own 30 ps). Half the distance
+would save about 22 ps of wire, but with the 3 um spread it needs a grid
+of about 13 by 47, six times the clusters. Twice the distance would make a
+typical fix cost over 100 ps, more than most register paths of the grade
+have.
+
+Clusters are placed at the centres of a grid over the core, 5 rows high
+and as many columns as keep half the cell's Manhattan diagonal 3 um under
+the covering distance, so that a cluster may spread 3 um round its centre.
+On the core of 342.846 by 85.590 um that is 21 columns of 16.326 um and
+rows of 17.118 um, a half diagonal of 16.72 um. A grid cell that holds no
+standard cell gets no cluster. ``core_regs`` (where release 1.1's fix
+landed) and the result path (``run_accum`` and ``result_tx``) get a second
+grid of half the pitch over their own cells, with a cluster wherever a
+half cell holds at least 50 of their cells, making a quarter of its
+standard cells, and no other cluster stands within a quarter pitch. A
+standard cell that is still farther than 20 um from a complete cluster
+then gets a cluster at its own place, farthest first, and the stage stops
+if that cluster cannot be completed within 20 um of the cell. The count
+follows from this rule and is not a target. It must reach 1% of the
+standard cells, the usual figure for spares.
+
+The register paths of ``core_regs`` have little slack at 800 ps. In
+release 1.2, 402 endpoints inside the unit have less than 70 ps at SS, the
+worst +10.5 ps (``make grade-measure`` with ``MEASURE_SLACK_MAX=70`` on the
+ECO database of run r24), and the read path ends in an LVT gate beside
+each ``ack_rdata`` flop. The clusters of the ``core_regs``
+grid therefore also hold an ``AO22x1`` and a ``NAND2x1`` in SLVT. A read-back
+term joins the read mux at an input whose own slack covers the spare,
+never after the last stage. A read data bit whose slack is under the SLVT
+mux's figure above cannot take a new stage in metal alone, and a change to
+it needs the base layers.
+
+Free sites
+----------
+
+A site is free when it holds fill or decap. Release 1.2 has 108,764 fill
+and decap cells, and cells and macros take 60.8% of its core (run r24). Each
+spare takes the free position nearest its cluster's centre. Fill under a
+spare is removed and the rest of the gap is filled again with the flow's
+fill cells. No spare goes within one row and two sites of a cell on a path
+with less than 15 ps of setup slack or 10 ps of hold slack, because the
+router moves wires beside new pins. Where a region has no free sites near
+a cluster's centre, as at a macro or in the packed transform region, the
+cluster's cells go to the nearest free sites, at the region's edge, and
+the covering check counts the distance to the farthest of them.
+
+Tie-off and names
+-----------------
+
+Each cluster has one ``TIELOx1``, which serves that cluster alone, and
+every input of the cluster goes to it. For the flop that is ``CLK``,
+``SE``, ``SI`` and ``D``, so it is on no clock and in no chain. A tie
+drives 40 pins, about 33 fF at SS (46 pins in a ``core_regs`` cluster),
+and its Liberty sets no load limit. Outputs are left open. Cells are named
+``spare_cNNN_KIND`` (for example ``spare_c012_nand2``) and the tie nets
+``spare_cNNN_tie``. The project's own checks know the spares by that name
+alone: the unloaded-cell check and the flop count of the floorplan and
+scan check leave out ``spare_*``.
+
+A metal-only change
+-------------------
+
+A change on release 1.3 disconnects the spare cells that it uses from their
+tie net and wires them on the signal layers. It can rewire any net. It
+cannot add a port, move a pin, change a macro, add a clock gate, or use
+more flops in one place than the nearest clusters hold. A spare flop that
+a change uses takes its clock from the nearest leaf of its domain that
+reaches the clock port through buffers only, never from behind a clock
+gate. It joins one of the five chains that are a flop short, ahead of a
+``clk`` flop of that chain on the same ungated leaf, never beside a lockup
+latch or at a chain end, and the chain order file follows. A change that
+needs more new flops than there are short chains near it is not made in
+metal. The change is judged against release 1.3 with ``[frozen]``
+keeping ``base_layers`` (the same cells in the same places, fill too).
 
 Units
 =====

@@ -1,0 +1,1 @@
+include = "signoff/xcc_engine_1250.limits.toml"
