@@ -230,18 +230,25 @@ vt-report-negative:
 # The whole sign-off: every stage from the checkout to the hand-off views,
 # the signoff command on the routed design in both modes at every corner,
 # and the project's own scripts, for release 1.0, then for the ECO of
-# release 1.1 and then for the speed grade of release 1.2. The grade's
-# stages and hand-off run beside the two releases, on 7 threads against
-# their 8, and its sign-off follows theirs, because its frozen check reads
-# release 1.1's ECO database. The patched copy is made first, since both
-# sides read it. Every part always runs, and the target fails if any
-# fails. The command records its figures in runs/signoff.csv.
-.PHONY: signoff signoff-releases signoff-base signoff-eco1
+# release 1.1, for the speed grade of release 1.2 and for its spare-cell
+# release 1.3. The grade's stages, its spare stage and the spare level's
+# sign-off run beside the two releases, on 7 threads against their 8. The
+# grade's sign-off comes last, because its frozen check reads release 1.1's
+# ECO database. The patched copy is made first, since both sides read it.
+# Every part always runs, and the target fails if any fails. The command
+# records its figures in runs/signoff.csv.
+.PHONY: signoff signoff-releases signoff-base signoff-eco1 signoff-grade-side
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco1-src || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-releases handoff-1250 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-releases signoff-grade-side || status=1; \
 	$(MAKE) --no-print-directory signoff-1250 || status=1; \
+	exit $$status
+
+signoff-grade-side:
+	status=0; \
+	$(MAKE) --no-print-directory handoff-1250 || status=1; \
+	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	exit $$status
 
 signoff-releases:
@@ -273,11 +280,11 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 # The checks judge the database that is there, and flow-check builds it
 # first. Both OpenROAD checks run in the flow's environment, so they read its
 # settings and libraries. OpenSTA only warns about names that match nothing,
-# so the log of check-placed is searched for them. The three checks only read
-# the database and write logs of their own, so they run side by side.
-.PHONY: flow-check check-placed check-early check-floorplan
+# so the log of check-placed is searched for them. The checks only read the
+# database and write logs of their own, so they run side by side.
+.PHONY: flow-check check-placed check-early check-early-eco1 check-floorplan
 flow-check: place
-	$(MAKE) --no-print-directory -j3 --output-sync=target check-placed check-early check-floorplan
+	$(MAKE) --no-print-directory -j4 --output-sync=target check-placed check-early check-early-eco1 check-floorplan
 
 check-placed:
 	$(ORFS) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$(PLACED_ODB)
@@ -288,6 +295,15 @@ check-early:
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(PLACED_ODB)
+
+# Release 1.1 is checked on release 1.0's placed database, not on its own
+# synthesized netlist. The chains are stitched only at placement, so on the
+# netlist the func bounds on scan_in and scan_out match no path and the check
+# fails. Release 1.1 reads the same constraint files, and revision 2 adds no
+# port, clock, crossing or object that they name. Its placement and taps are
+# release 1.0's, since the ECO only fills free sites.
+check-early-eco1:
+	signoff run $(SIGNOFF_CONFIG_ECO1) -j $(SIGNOFF_CORES) --early $(PLACED_ODB)
 
 # ============================================================================
 # MODEL, BENCH AND SIGN-OFF GROUPS (CI)
@@ -316,12 +332,14 @@ signoff-function:
 # cores. The function groups take 12 cores beside them, mostly while the
 # flows synthesize and floorplan on one thread. Each flow's thread count is
 # fixed so that its placement repeats, and both are the ones that make
-# signoff uses. The generators rewrite the cases that the benches read, so
-# model-check ends before the unit benches and the function groups start
-# side by side. Each log is kept whole. Release 1.1's unit benches run here
-# on the patched copy, since they alone reach an event and its clear in one
-# cycle. Its function groups take about six minutes on five cores and run
-# at its sign-off only.
+# signoff uses. Releases 1.1 and 1.3 get their early checks on the placed
+# databases of release 1.0 and of the grade, beside those levels' own, and
+# add no flow of their own. The generators rewrite the cases that the
+# benches read, so model-check ends before the unit benches and the
+# function groups start side by side. Each log is kept whole. Release 1.1's
+# unit benches run here on the patched copy, since they alone reach an event
+# and its clear in one cycle. Its function groups take about six minutes on
+# five cores and run at its sign-off only.
 # The patched copy is made once, ahead of both the grade's synthesis and the
 # unit benches, because two copies made at the same time delete each
 # other's files.
@@ -895,9 +913,9 @@ views-1250:
 GRADE_PLACED_ODB ?= $(GRADE_RESULTS)/3_place.odb
 SIGNOFF_CONFIG_1250 := signoff/xcc_engine_1250.toml
 
-.PHONY: flow-check-1250 check-placed-1250 check-early-1250 check-floorplan-1250
+.PHONY: flow-check-1250 check-placed-1250 check-early-1250 check-early-spare check-floorplan-1250
 flow-check-1250: place-1250
-	$(MAKE) --no-print-directory -j3 --output-sync=target check-placed-1250 check-early-1250 check-floorplan-1250
+	$(MAKE) --no-print-directory -j4 --output-sync=target check-placed-1250 check-early-1250 check-early-spare check-floorplan-1250
 
 check-placed-1250:
 	$(GRADE_ORFS) run RUN_SCRIPT=flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$(GRADE_PLACED_ODB)
@@ -905,6 +923,11 @@ check-placed-1250:
 
 check-early-1250:
 	signoff run $(SIGNOFF_CONFIG_1250) -j $(GRADE_CORES) --early $(GRADE_PLACED_ODB)
+
+# Release 1.3 only adds spare cells to release 1.2's routed database and
+# keeps the grade's constraints, so it is checked on the grade's placement.
+check-early-spare:
+	signoff run signoff/xcc_engine_spare.toml -j $(GRADE_CORES) --early $(GRADE_PLACED_ODB)
 
 check-floorplan-1250:
 	$(GRADE_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(GRADE_PLACED_ODB)
@@ -1017,3 +1040,161 @@ vt-report-1250: eco1-src
 	python3 scripts/vt_report.py $(VT_REPORT_1250) --odb $(GRADE_ECO_RESULTS)/6_final.odb --run $(VT_RUN) \
 		--rtl-log $(VT_REPORT_1250)/workload_rtl.log --signoff build/signoff/xcc_engine_1250 > $(VT_REPORT_1250)/vt_throughput.txt; \
 		status=$$?; cat $(VT_REPORT_1250)/vt_throughput.txt; exit $$status
+
+# ============================================================================
+# RELEASE 1.3: SPARE CELLS (level xcc_engine_spare)
+# ============================================================================
+
+# SPARE STAGE
+# Spare clusters go into free sites of the grade's ECO database
+# (flow/spare/spare.tcl), which writes the fill stage of the variant
+# "spare" in the grade's work folder, and the flow's final report and GDS
+# merge finish it. It runs again only when the grade's ECO database or the
+# script has changed.
+SPARE_RESULTS := $(GRADE_WORK)/results/asap7/xcc_engine/spare
+SPARE_REPORTS := $(GRADE_WORK)/reports/asap7/xcc_engine/eco
+SPARE_STAMP   := $(GRADE_WORK)/stamps/spare/9
+
+.PHONY: spare
+spare: eco-1250
+	mkdir -p $(dir $(SPARE_STAMP))
+	cat $(GRADE_ECO_STAMP) flow/spare/spare.tcl | sha256sum > $(SPARE_STAMP).new
+	if cmp -s $(SPARE_STAMP).new $(SPARE_STAMP) && [ -f $(SPARE_RESULTS)/6_final.gds ]; then \
+	    echo "spare: inputs unchanged, kept"; \
+	else \
+	    rm -rf $(SPARE_RESULTS) $(SPARE_STAMP) && \
+	    $(GRADE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spare/spare.tcl RUN_LOG_NAME_STEM=9_spare && \
+	    $(GRADE_ORFS) FLOW_VARIANT=spare do-6_report do-gds && \
+	    mv $(SPARE_STAMP).new $(SPARE_STAMP); \
+	fi
+
+# HAND-OFF
+# Release 1.3's views are written as the grade's are, into a folder of
+# their own, with the grade's chain order and constraints, which the spares
+# leave as they are, and the list of spare cells for the chip's ECO work.
+HANDOFF_SPARE   := $(HANDOFF)/spare
+VIEW_NOTE_SPARE := Generated by make handoff-spare (flow/abstract.tcl) from the release 1.3 spare database; committed by make views-spare
+SPARE_SDC_WORK  := build/handoff_sdc_spare
+SPARE_REPORT    := build/spare_report
+
+SPARE_SDC = HANDOFF_SDC_ODB=$(SPARE_RESULTS)/6_final.odb HANDOFF_SDC_SPEF=$(SPARE_RESULTS)/6_final.spef \
+	HANDOFF_SDC_OUT=$(HANDOFF_SPARE)/constraints HANDOFF_SDC_WORK=$(SPARE_SDC_WORK) CONSTRAINTS_FOLDER=constraints/1250
+
+.PHONY: handoff-spare views-spare
+handoff-spare: spare
+	for corner in slow typ fast; do \
+	    $(GRADE_ORFS) FLOW_VARIANT=spare CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	        run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	mkdir -p $(HANDOFF_SPARE)
+	cp $(SPARE_RESULTS)/6_final.gds $(HANDOFF_SPARE)/xcc_engine.gds
+	cp $(SPARE_RESULTS)/xcc_engine.lef $(HANDOFF_SPARE)/xcc_engine.lef
+	cp $(SPARE_RESULTS)/xcc_engine_slow.lib $(SPARE_RESULTS)/xcc_engine_typ.lib $(SPARE_RESULTS)/xcc_engine_fast.lib $(HANDOFF_SPARE)/
+	sed -i '1i # $(VIEW_NOTE_SPARE)' $(HANDOFF_SPARE)/xcc_engine.lef
+	for corner in slow typ fast; do sed -i '1i /* $(VIEW_NOTE_SPARE) */' $(HANDOFF_SPARE)/xcc_engine_$$corner.lib; done
+	cp $(SPARE_RESULTS)/6_final.v $(HANDOFF_SPARE)/xcc_engine.v
+	cp $(SPARE_RESULTS)/6_final.spef $(HANDOFF_SPARE)/xcc_engine.spef
+	cp $(GRADE_CHAINS) $(HANDOFF_SPARE)/xcc_engine_scan_chains.txt
+	$(MAKE) --no-print-directory spare-report SPARE_LIST=$(HANDOFF_SPARE)/xcc_engine_spare_cells.txt
+	$(MAKE) --no-print-directory handoff-sdc $(SPARE_SDC)
+
+views-spare:
+	mkdir -p views/spare
+	for view in $(VIEWS); do \
+	    head -1 $(HANDOFF_SPARE)/$$view | grep -q "Generated by make handoff-spare" || exit 1; \
+	    cp $(HANDOFF_SPARE)/$$view views/spare/$$view || exit 1; \
+	done
+
+# SPARE REPORT
+# Spare cells by type, drive and threshold, the clusters, and for each type
+# the farthest standard cell from its nearest spare, against the
+# specification's covering distance, with every spare's tie-off. The
+# negative run doctors the dump three ways: one type left in a single
+# cluster, one input taken off its tie, and one output given a load.
+SPARE_ODB  ?= $(SPARE_RESULTS)/6_final.odb
+SPARE_LIST ?= $(SPARE_REPORT)/xcc_engine_spare_cells.txt
+
+.PHONY: spare-report spare-report-negative
+spare-report:
+	mkdir -p $(SPARE_REPORT)
+	rm -f $(SPARE_REPORT)/spare_dump.txt
+	SPARE_ODB=$(SPARE_ODB) SPARE_DUMP=$(SPARE_REPORT)/spare_dump.txt timeout $(OWN_TIMEOUT) \
+		openroad -no_init -exit scripts/spare_dump.tcl > $(SPARE_REPORT)/spare_dump.log 2>&1 \
+		|| { tail -n 5 $(SPARE_REPORT)/spare_dump.log; exit 1; }
+	python3 scripts/spare_report.py $(SPARE_REPORT)/spare_dump.txt --list $(SPARE_LIST) > $(SPARE_REPORT)/spare_report.txt; \
+		status=$$?; cat $(SPARE_REPORT)/spare_report.txt; exit $$status
+
+spare-report-negative:
+	mkdir -p $(SPARE_REPORT)/negative
+	awk '!($$1 == "cell" && $$2 ~ /^spare_c[0-9]+_xor2$$/ && $$2 != "spare_c000_xor2")' $(SPARE_REPORT)/spare_dump.txt \
+		> $(SPARE_REPORT)/negative/one_xor.txt
+	awk '!done && $$1 == "pin" && $$4 == "INPUT" {$$6 = "u_regs/fault_driver"; done = 1} 1' $(SPARE_REPORT)/spare_dump.txt \
+		> $(SPARE_REPORT)/negative/untied.txt
+	awk '!done && $$1 == "pin" && $$2 ~ /_nand2$$/ && $$4 == "OUTPUT" {$$7 = 1; $$8 = "u_regs/fault_load"; done = 1} 1' \
+		$(SPARE_REPORT)/spare_dump.txt > $(SPARE_REPORT)/negative/loaded.txt
+	for fault in one_xor untied loaded; do \
+	    ! python3 scripts/spare_report.py $(SPARE_REPORT)/negative/$$fault.txt > $(SPARE_REPORT)/negative/$$fault.log || exit 1; \
+	done
+	grep "^FAIL: XOR2x1_ASAP7_75t_R: the cell at .* from the nearest, over 20 um" $(SPARE_REPORT)/negative/one_xor.log
+	grep "^FAIL: spare_c[0-9]*_[a-z0-9_]*/[A-Z]*: on .*, driven by u_regs/fault_driver, not tied" $(SPARE_REPORT)/negative/untied.log
+	grep "^FAIL: spare_c[0-9]*_nand2/Y: drives 1 loads (u_regs/fault_load first)" $(SPARE_REPORT)/negative/loaded.log
+
+# The routed spare database, black clusters over pale units.
+PICTURE_SPARE ?= build/spare_layout.png
+
+.PHONY: picture-spare
+picture-spare:
+	PICTURE_ODB=$(SPARE_RESULTS)/6_final.odb PICTURE_DUMP=build/picture_spare_cells.txt openroad -no_init -exit scripts/dump_cells.tcl
+	python3 scripts/spare_picture.py build/picture_spare_cells.txt $(PICTURE_SPARE)
+
+# SIGN-OFF
+# The signoff command at the level xcc_engine_spare and the own scripts on
+# the spare database, with the grade's chain order and clock limits, the
+# router's count of the spare route, and the unloaded-cell check with the
+# spares left out by name. The frozen check starts from the grade's ECO
+# database.
+SIGNOFF_CONFIG_SPARE := signoff/xcc_engine_spare.toml
+SPARE_OWN_WORK       := build/own_spare
+
+OWN_SPARE = OWN_WORK=$(SPARE_OWN_WORK) NUM_CORES=$(GRADE_CORES) OWN_ODB=$(SPARE_RESULTS)/6_final.odb \
+	OWN_NETLIST=$(SPARE_RESULTS)/6_final.v OWN_SDC=$(SPARE_RESULTS)/6_1_fill.sdc \
+	OWN_SPEF=$(SPARE_RESULTS)/6_final.spef OWN_CHAINS=$(GRADE_CHAINS) \
+	OWN_ROUTE_REPORT=$(SPARE_REPORTS)/9_spare_route.txt OWN_RTL="$(ECO1_RTL)" \
+	CLOCK_SKEW_LIMIT=$(GRADE_CLOCK_SKEW) CLOCK_INSERTION_LIMIT=$(GRADE_CLOCK_INSERTION)
+
+.PHONY: own-checks-spare own-unloaded-spare own-unloaded-spare-negative signoff-spare
+own-checks-spare: eco1-src
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks $(OWN_SPARE) || status=1; \
+	$(MAKE) --no-print-directory own-unloaded-spare $(OWN_SPARE) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-1250 GRADE_PLACED_ODB=$(SPARE_RESULTS)/6_final.odb CHECK_EXCLUDE='spare_*' || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check $(SPARE_SDC) || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	exit $$status
+
+own-unloaded-spare:
+	mkdir -p $(OWN_WORK)
+	$(OWN_ORFS) NUM_CORES=1 RUN_SCRIPT=scripts/unloaded_cells.tcl RUN_LOG_NAME_STEM=unloaded_cells \
+		UNLOADED_ODB=$(OWN_ODB) UNLOADED_EXCLUDE='spare_*'
+	grep -q "^UNLOADED CELLS PASS" $(OWN_LOGS)/unloaded_cells.log
+
+# With the spares left out by name, release 1.1's database still fails on
+# the cells of its replaced cones, and the spare database fails with them
+# counted.
+own-unloaded-spare-negative:
+	! $(MAKE) --no-print-directory own-unloaded-spare OWN_WORK=$(OWN_NEGATIVE)/unloaded_spare OWN_ODB=$(ECO1_RESULTS)/6_final.odb
+	grep "^FAIL: u_regs/" $(OWN_NEGATIVE)/unloaded_spare/flow/logs/asap7/xcc_engine/base/unloaded_cells.log
+	! $(MAKE) --no-print-directory own-unloaded OWN_WORK=$(OWN_NEGATIVE)/unloaded_spare_all OWN_ODB=$(SPARE_ODB)
+	grep "^FAIL: spare_c[0-9]*_" $(OWN_NEGATIVE)/unloaded_spare_all/flow/logs/asap7/xcc_engine/base/unloaded_cells.log
+
+# The floorplan and scan check on the spare database with the spare flops
+# counted fails on the flops that no chain holds.
+.PHONY: check-floorplan-spare-negative
+check-floorplan-spare-negative:
+	! $(MAKE) --no-print-directory check-floorplan-1250 GRADE_PLACED_ODB=$(SPARE_ODB)
+	grep "FAIL.*all [0-9]* scan flops in a chain" $(GRADE_LOGS)/check_floorplan.log
+
+signoff-spare: handoff-spare
+	signoff run $(SIGNOFF_CONFIG_SPARE) -j $(GRADE_CORES) --record; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks-spare || status=1; \
+	exit $$status
