@@ -213,10 +213,18 @@ proc loads_of {net} {
     return $loads
 }
 
+# Spare flops, tied and in no chain, are left out by name alone where
+# CHECK_EXCLUDE gives their pattern.
+set exclude [expr {[info exists ::env(CHECK_EXCLUDE)] ? $::env(CHECK_EXCLUDE) : ""}]
+set excluded 0
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+        incr excluded
+        continue
+    }
     if {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|SDFL)} $master]} {
@@ -224,6 +232,9 @@ foreach inst [$block getInsts] {
     }
 }
 check {[llength $plain_flops] == 0} "every flop is a scan flop ([llength $plain_flops] left: [lrange $plain_flops 0 4])"
+if {$exclude ne ""} {
+    puts "CHECK: $excluded cells matching $exclude left out of the flop count"
+}
 
 # Clock port behind a clock pin, through clock gates and buffers. Nets
 # already traced are kept, because the clock nets before the tree have

@@ -15,9 +15,18 @@ set block [ord::get_db_block]
 set checked 0
 set dummy_loads 0
 set unloaded {}
+
+# Spare cells, whose outputs are open by design, are left out by name alone
+# where UNLOADED_EXCLUDE gives their pattern.
+set exclude [expr {[info exists ::env(UNLOADED_EXCLUDE)] ? $::env(UNLOADED_EXCLUDE) : ""}]
+set excluded 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore]} {
+        continue
+    }
+    if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+        incr excluded
         continue
     }
     set outputs {}
@@ -73,6 +82,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "UNLOADED CELLS: $dummy_loads dummy loads of the clock tree exempt"
+if {$exclude ne ""} {
+    puts "UNLOADED CELLS: $excluded cells matching $exclude left out"
+}
 
 # RESULT
 if {[llength $unloaded]} {
