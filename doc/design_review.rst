@@ -575,11 +575,12 @@ faults, and the rows marked "none" are cases that held.
        distance does not double the clusters: a 7 um half diagonal needs a
        grid of about 13 by 47, six times as many.
      - moderate
-     - Give the budget by cell kind, from the Liberty with the derate: at
-       20 um about 61 ps for ``INVx1``, 67 ps for ``NAND2x1``, 77 ps for
-       ``XOR2x1`` and 87 ps for ``AO22x1`` (RVT), and state the claim
-       against those bars. Restate the cluster count against distance.
-     - ``make spare-report``
+     - The plan gives the budget by cell kind, from the Liberty with the
+       derate (about 61 ps for ``INVx1``, 67 ps for ``NAND2x1``, 77 ps
+       for ``XOR2x1`` and 87 ps for ``AO22x1`` at 20 um), states the
+       claim against those figures, and gives the cluster count against
+       distance as six times for half the distance.
+     - ``make spare-report`` (covering distance by kind)
    * - S-2
      - A new register read back in ``core_regs`` (a flop, an inverter and
        an ``AO22x1`` spliced after the read mux). At 800 ps the grade's
@@ -594,15 +595,14 @@ faults, and the rows marked "none" are cases that held.
        which is how release 1.1 closed this path (16 LVT swaps, run r19),
        so "the LVT cells, a buffer or a nearer cluster" do not close it.
      - serious
-     - Give the ``core_regs`` clusters an SLVT ``AO22x1`` and
-       ``NAND2x1`` (``AO22x1`` in SLVT is 19 to 26 ps at the same load,
-       before the derate). Say that a read-back term joins the read mux at an input whose own
-       slack covers the spare, never after the last stage. List the bits
-       that cannot take a stage in metal alone, and say in the release
-       notes that a fix on them needs the base layers.
-     - ``make spare-report`` (each ``ack_rdata`` bit's slack against the
-       delay through its nearest LVT and SLVT mux); ``signoff`` timing
-       on the ECO database
+     - The clusters of the ``core_regs`` grid also hold an ``AO22x1`` and
+       a ``NAND2x1`` in SLVT (19 to 26 ps for the ``AO22x1``, before the
+       derate). A read-back term joins the read mux at an input whose own
+       slack covers the spare, never after the last stage, and a read
+       data bit with less slack than the SLVT mux's figure needs the base
+       layers for a new stage (specification, Spare cells; release note).
+     - ``make spare-report`` (SLVT kinds within 20 um of every
+       ``core_regs`` cell); ``signoff`` timing on the spare database
    * - S-3
      - The register fix. ``SDFHx1`` has ``CLK``, ``D``, ``SE``, ``SI`` and
        only a ``QN`` output, with no reset pin, and every register of
@@ -615,9 +615,9 @@ faults, and the rows marked "none" are cases that held.
        another cluster's flop, and the trial has six spare flops within
        20 um of the read data registers.
      - minor
-     - State the register bit as a flop, two inverters, an ``AOI22x1``
-       and a ``NOR2x1``, with a read gate, and say that a register of
-       more than one bit takes one cluster a bit. The mix holds one bit a
+     - The plan states the register bit as a flop, two inverters, an
+       ``AOI22x1`` and a ``NOR2x1``, with a read gate, and a register of
+       more than one bit as one cluster a bit. The mix holds one bit a
        cluster as it stands.
      - ``make spare-report`` (spare flops within 20 um of each
        ``core_regs`` register)
@@ -629,9 +629,9 @@ faults, and the rows marked "none" are cases that held.
        The plan's "the clock tree does not see the spares" is true of the
        timer, not of this comparison.
      - moderate
-     - Name the spare flops (``spare_c*_flop``) as the only clock tree
-       change that release 1.3 allows, with its reason, in the
-       ``[frozen]`` table of the spare level.
+     - The ``[frozen]`` table of the spare level names the spare flops
+       (``spare_c*_flop``) under ``except``, with its reason, as the only
+       cells with a clock pin that release 1.3 adds.
      - ``signoff`` frozen
    * - S-5
      - The project's own checks on release 1.3. ``check_floorplan.tcl``
@@ -642,12 +642,15 @@ faults, and the rows marked "none" are cases that held.
        unclocked register pin, which ``flow/check_placed.tcl`` reports as
        a failure. The plan does not say how these checks treat spares.
      - moderate
-     - The plan states that spares are known by name (``spare_c*``):
-       the scan count leaves out flops whose ``CLK`` is on a spare tie net,
-       the unloaded check leaves out ``spare_c*`` cells, and a negative
-       run shows that an unloaded cell of release 1.2 still fails.
-       ``check_placed.tcl`` is never run on a database with spares.
-     - ``make own-checks-spare``; ``make own-unloaded-spare-negative``
+     - The plan states that the own checks know spares by name alone
+       (``spare_*``). The floorplan and scan check leaves them out of its
+       flop count, the unloaded check leaves them out, and negative runs
+       show both checks failing with the spares counted and the unloaded
+       check still failing on release 1.1's unloaded cells.
+       ``check_placed.tcl`` runs only on placed databases, which hold no
+       spares.
+     - ``make own-checks-spare``; ``make own-unloaded-spare-negative``;
+       ``make check-floorplan-spare-negative``
    * - S-6
      - A used spare flop joins a chain "ahead of its neighbour on that
        leaf". The grade's chains hold 1,353 flops in three and 1,352 in
@@ -656,11 +659,11 @@ faults, and the rows marked "none" are cases that held.
        balanced chains fail. A spare flop left out of the chains and
        listed as unscanned breaks full scan.
      - moderate
-     - A used spare flop joins a short chain, ahead of a ``clk`` flop of
-       that chain on the same ungated leaf, not beside a lockup latch nor
-       at a chain end (as E14 and E15). A change that needs more flops
-       in one place than there are short chains near it is not made in
-       metal. Drop the unscanned option.
+     - The plan now has a used spare flop join one of the five short
+       chains, ahead of a ``clk`` flop of that chain on the same ungated
+       leaf, never beside a lockup latch or at a chain end (as E14 and
+       E15). A change that needs more flops than there are short chains
+       near it is not made in metal, and the unscanned option is gone.
      - scan checks of ``check_floorplan.tcl`` and ``make own-scan`` on
        the ECO database with its chain order file
    * - S-7
@@ -672,8 +675,8 @@ faults, and the rows marked "none" are cases that held.
        2,091 spares and 123 ties (2,214 cells, spares 2.3% of 92,183),
        against 1,700 and 1.8%.
      - minor
-     - Give the count as the trial's, and say that it follows from the
-       rule rather than being a target.
+     - The plan gives the count as following from the rule, not as a
+       target, with a floor of 1%, and the run record gives the count.
      - ``make spare-report``
    * - S-8
      - Covering distance on the real core (342.846 by 85.590 um). Five
@@ -690,7 +693,7 @@ faults, and the rows marked "none" are cases that held.
      - none
      - No change, except that the step that adds clusters at a cell's own
        place stops with an error when such a cluster cannot be completed
-       within 20 um, rather than looping.
+       within 20 um, rather than looping, as the plan now says.
      - ``make spare-report`` (worst covering distance and its cell)
    * - S-9
      - Fill after a spare. ``FILLERxp5`` is one site wide, so every gap
@@ -702,8 +705,8 @@ faults, and the rows marked "none" are cases that held.
        is met as before. The trial removed 2.7% of the decap row (34,628 to
        33,704 um), which the static drop does not count. Holds.
      - none
-     - No change. The refill uses the grade's own fill list in all three
-       Vt.
+     - No change. The fill comes out before the route and the flow's
+       fill step puts it back after, as in the ECO stages.
      - ``signoff`` drc, placement and ir
    * - S-10
      - Tie cells and the logic checks. One ``TIELOx1`` holds 40 input
@@ -719,7 +722,8 @@ faults, and the rows marked "none" are cases that held.
        plan's "each input goes to its own ``TIELOx1``" reads as one tie
        per pin, against the table's one tie a cluster.
      - none
-     - Reword the tie-off to one ``TIELOx1`` a cluster.
+     - The tie-off now reads one ``TIELOx1`` a cluster, serving that
+       cluster alone.
      - ``signoff`` structure, equiv, electrical, constrained and
        crossings
    * - S-11

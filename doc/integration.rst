@@ -715,6 +715,56 @@ What changes:
 
 All figures are from run r22 and its sign-off run.
 
+Release 1.3 with spare cells
+============================
+
+Release 1.3 is release 1.2 with tied spare cells in its free sites, for a
+fix after tapeout that changes metal alone. Every cell of release 1.2 keeps
+its master and place, so release 1.3 drops into the chip floorplan in
+place of release 1.1 or 1.2. Its clusters are placed and tied (run r25),
+but its route is not finished, so it has no hand-off views yet, and the
+chip integrates release 1.2 until it has. This section says what will
+change at the chip.
+
+What stays:
+
+- Outline, every pin's layer, shape and place, pin order, port names and
+  the M9 supply pins. The LEF abstract's outline and pins equal release
+  1.2's.
+- The netlist of release 1.2, its placement, clock tree, scan chains and
+  chain order file, and the constraints of release 1.2
+  (``constraints/1250``).
+- Timing at every port, since the spares drive nothing. The route beside
+  the clusters moves some wires of release 1.2, so the figures are those
+  of release 1.3's own sign-off run once it has one.
+
+What changes:
+
+- GDS and netlist. The spares and their tie cells are new instances, and
+  fill round the clusters differs. The base layers of release 1.3 are
+  therefore not release 1.2's, and the chip must take release 1.3's GDS
+  in all eight copies to gain the spares.
+- Leakage and power. The 2,424 spares and 140 tie cells add leakage only,
+  since every input is held.
+- The list of spare cells, ``xcc_engine_spare_cells.txt`` in the hand-off
+  folder, gives each spare's name, master, centre in um and orientation,
+  for the chip's ECO work.
+
+A metal-only change on release 1.3
+----------------------------------
+
+A change takes the spares that it needs from the nearest clusters, takes
+each of their inputs off the cluster's tie net, and wires them on the
+signal layers, as the specification's Spare cells section states. Its
+limits are the specification's: no new port, pin, macro change or clock
+gate, and no more new flops in one place than the five short scan chains
+near it can take. A new flop is clocked from the nearest ungated leaf of
+its domain and joins a short chain, and the chain order file follows. The
+changed database is judged by the signoff command at its own level with
+``[frozen]`` keeping ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``base_layers`` against release 1.3's ECO database, so that any cell
+moved, added or removed, fill included, fails it.
+
 Scan and test
 =============
 

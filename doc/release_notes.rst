@@ -11,6 +11,43 @@ constrain, reset and test them is in the integration notes, and the
 threshold mix and throughput are in the threshold mix and throughput
 report.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with tied spare cells in its free sites, so that
+a late fix can be made in metal alone with the base layers of all eight
+copies kept. Its sign-off level is ``xcc_engine_spare``, whose locked
+limits are the grade's. The plan is in the specification (Spare cells) and
+its review in the design review (S-1 to S-11). Release 1.3 is not built
+yet: its clusters are placed and tied, but its route does not finish, so
+it has no hand-off views and no sign-off run (run r25, and the row
+``spare_route`` in ``signoff/pending``).
+
+Changes
+-------
+
+- 140 clusters in free sites of release 1.2, each with one ``SDFHx1``, two
+  inverters, two buffers, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+  ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1`` in RVT,
+  an ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``AO22x1`` in LVT, and one
+  ``TIELOx1`` that holds every input. The 22 clusters of the ``core_regs``
+  grid also hold an ``AO22x1`` and a ``NAND2x1`` in SLVT. That is 2,424
+  spares, 2.6% of the standard cells, every kind within 18.6 um of every
+  standard cell (``make spare-report`` on the placed database).
+- No cell of release 1.2 moves or goes, and the clock tree, chains and
+  constraints are release 1.2's. Fill round the clusters is placed again.
+- A read data bit of ``core_regs`` with less slack than an SLVT mux stage
+  cannot take a new stage in metal alone, and a change to it needs the
+  base layers.
+
+Status
+------
+
+``make spare`` places the clusters and stops in its detailed route with
+DRT-1231 on scan flop pins of release 1.2 beside them, which eight
+different tries in run r25 did not avoid. ``make signoff`` builds and
+signs off releases 1.0 to 1.2 as before and fails at the spare level.
+
 Release 1.2
 ===========
 

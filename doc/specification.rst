@@ -1237,7 +1237,8 @@ release 1.2, 402 endpoints inside the unit have less than 70 ps at SS, the
 worst +10.5 ps (``make grade-measure`` with ``MEASURE_SLACK_MAX=70`` on the
 ECO database of run r24), and the read path ends in an LVT gate beside
 each ``ack_rdata`` flop. The clusters of the ``core_regs``
-grid therefore also hold an ``AO22x1`` and a ``NAND2x1`` in SLVT. A read-back
+grid therefore also hold an ``AO22x1`` and a ``NAND2x1`` in SLVT, and every
+``ack_rdata`` register must lie within 20 um of both. A read-back
 term joins the read mux at an input whose own slack covers the spare,
 never after the last stage. A read data bit whose slack is under the SLVT
 mux's figure above cannot take a new stage in metal alone, and a change to
@@ -1248,9 +1249,10 @@ Free sites
 
 A site is free when it holds fill or decap. Release 1.2 has 108,764 fill
 and decap cells, and cells and macros take 60.8% of its core (run r24). Each
-spare takes the free position nearest its cluster's centre. Fill under a
-spare is removed and the rest of the gap is filled again with the flow's
-fill cells. No spare goes within one row and two sites of a cell on a path
+spare takes the free position nearest its cluster's centre, with one free
+site between it and any other cell. Fill comes out before the route, as
+in the ECO stages, and the flow's fill step puts it back after, round the
+clusters. No spare goes within one row and two sites of a cell on a path
 with less than 15 ps of setup slack or 10 ps of hold slack, because the
 router moves wires beside new pins. Where a region has no free sites near
 a cluster's centre, as at a macro or in the packed transform region, the

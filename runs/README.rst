@@ -277,6 +277,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router and sign-off DRC)
      - 82,385 (1.0), 81,834 (1.1 and 1.2)
      - 346.7 x 86.7
+   * - r25
+     - release 1.2's ECO database of r24, spare stage of this commit
+     - as r22
+     - spare clusters placed (140 clusters, 2,424 spares) and the route started in eight tries, each stopped by DRT-1231 on a pin of release 1.2 (r25_spare.rst)
+     - +4.5 before the spares (session, SS)
+     - 
+     - 
+     - 
+     - 1,679 and 769 after the route's first two iterations
+     - 81,834
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -322,7 +333,7 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
 ``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
-``r24_fresh_clone.rst``.
+``r24_fresh_clone.rst``, ``r25_spare.rst``.
 
 Run r18 was ``make signoff`` from a fresh clone of 97b848e on eight
 threads, with empty build and home folders. It rebuilt r17's database:

@@ -7,15 +7,15 @@ transforms each ring twice through one 64-point FFT to get its angular power
 spectrum and its normalized angular autocorrelation. Both are added to running
 sums over a run of frames and streamed out at the end of the run. The engine is
 hardened in ASAP7 as one flat macro with ten SRAM macros, and the chip places
-eight copies side by side. Releases 1.0 and 1.1 run at 1.125 GHz, and release
-1.2 is a speed grade of release 1.1 at 1.25 GHz.
+eight copies side by side. Releases 1.0 and 1.1 run at 1.125 GHz, release
+1.2 is a speed grade of release 1.1 at 1.25 GHz, and release 1.3, release 1.2
+with spare cells for metal-only fixes, is not built yet.
 
 ![Routed layout of release 1.2](runs/r22_routed.png)
 
-Release 1.2's ECO database from run r22 (`make picture`), one colour per unit.
-The remap lanes (greens) are at the west end, then the eight bank buffers in
-four columns, the FFT (purple) and the separation (cyan) round the spectrum
-buffer, the running-sum macro, and the divider and accumulator at the east end.
+Release 1.2's ECO database from run r22 (`make picture`), one colour per unit:
+remap lanes (greens) at the west end, the eight bank buffers, the FFT (purple)
+and separation (cyan), the running-sum macro, and the divider and accumulator.
 
 ## Targets and results
 
@@ -59,9 +59,8 @@ three levels from a fresh clone of commit 2982667, ended `SIGNOFF PASS` at
 `xcc_engine` (28 groups), `xcc_engine_eco1` (29) and `xcc_engine_1250` (29)
 with every own script passing, in 207 minutes. It rewrote `runs/signoff.csv`
 unchanged and rebuilt the views of all three levels byte-identical to the
-committed ones. The `--release` run of the grade on its build folder then
-ended `SIGNOFF PASS` (30 groups, `lock` not applicable in a clone and passing
-in the checkout).
+committed ones. The grade's `--release` run on its build folder then ended
+`SIGNOFF PASS` (30 groups).
 
 | Release | Level | Built from | Signed off |
 |---|---|---|---|
@@ -69,12 +68,15 @@ in the checkout).
 | 1.1 | `xcc_engine_eco1` | commit c2f2205 on r19's release 1.0 database, views `views/eco1/` | r19 (`--release` 31 groups), r20 from a fresh clone of cdfe06b, r24 |
 | 1.2 | `xcc_engine_1250` | commit d4c71c2 (`make eco-1250`, run r22), views `views/1250/` | r22 (`--release` 31 groups), r24 |
 
-Every target of the specification is met at every level, and nothing is open
-against a target. `signoff/pending` holds two rows: `cell_count`, the 82,385
-cells at synthesis against the estimate of about 50,000 (no target, and the
-locked ceiling of 100,000 holds), and `shift_port_checks`, a `tool:` row on
-OpenSTA's handling of clock gates in mode shift. The row
-`fresh_clone_both_levels` was closed by run r20. The release note is
+Every target of the specification is met at levels 1.0 to 1.2. Release 1.3
+(level `xcc_engine_spare`, spare cells) is open: run r25 placed and tied its
+140 clusters of 2,424 spares, 2.6% of the cells, every kind within 18.6 um of
+every cell, but its detailed route stops on DRT-1231 in every try so far
+([runs/r25_spare.rst](runs/r25_spare.rst)), and it has no sign-off run.
+`signoff/pending` holds three rows: `spare_route` for that, `cell_count`
+(82,385 cells at synthesis against the estimate of about 50,000, no target),
+and `shift_port_checks`, a `tool:` row on OpenSTA's handling of clock gates in
+mode shift. The release note is
 [doc/release_notes.rst](doc/release_notes.rst), the integration notes
 [doc/integration.rst](doc/integration.rst), and the threshold mix and
 throughput report [doc/vt_throughput.rst](doc/vt_throughput.rst). Runs are
@@ -101,10 +103,9 @@ listed in [runs/README.rst](runs/README.rst).
   one routed database. It is a fix after the route, and its 50 ps window
   leaves 10 ps under the target.
 - The router runs wires in the long edges' 0.54 um margin (21 nets in r17,
-  the nearest 0.216 um from the die edge, `make margin-wires`). The LEF
-  obstructions stop 0.211 um short of the south edge and 0.427 um short of
-  the north edge, more than the M2 to M6 spacing, so a sibling's wires may
-  reach its own edge.
+  the nearest 0.216 um from the edge, `make margin-wires`), and the LEF
+  obstructions stop short of both long edges by more than the M2 to M6
+  spacing, so a sibling's wires may reach its own edge.
 - The 1.89% static drop rests on the workload's activity (24.8 mW of
   standard-cell power at TT). With OpenSTA's default activity at SS (229 mW)
   the drop on VDD is 11.5% (`make ir-sources`). The flow's own 16.9% at
@@ -122,16 +123,13 @@ listed in [runs/README.rst](runs/README.rst).
   against +3.65 ps in release 1.0. The ECO's route left -21.4 ps on the read
   mux of `core_regs`, which 16 LVT swaps recovered, although placement
   estimates had shown no loss.
-- The ECO takes in its resynthesized cones whole (302 gates, mostly a second
-  read mux for `ack_rdata[1:0]`), and release 1.0's replaced cones stay in
-  place with no load.
+- Release 1.1's ECO takes in its resynthesized cones whole (302 gates), and
+  release 1.0's replaced cones stay in place with no load. The fakeram and
+  fakeregfile macros are empty in the GDS, as the kit ships them.
 - Revision 2's exact-cycle cases are tested only by `tb/unit/apb_regs_tb.v` on
   the patched copy (`make eco1-unit`), which sign-off's mutants and coverage
-  do not use. The case summaries under `tests/cases` still give release
-  1.0's `IRQ_STATUS`, and the patched bench derives `ERROR` from the sticky
-  bits.
-- The fakeram and fakeregfile macros are empty in the GDS, as the kit ships
-  them.
+  do not use, and the case summaries under `tests/cases` still give release
+  1.0's `IRQ_STATUS`.
 - Two mutants survive the top-level testbench, and both are equivalent. A
   third is caught by `+test=divider_reset` only in a window that a change of
   the transform schedule can move (release note, Known weaknesses).
@@ -143,9 +141,11 @@ listed in [runs/README.rst](runs/README.rst).
 - `ANGLES` was fixed at 64 without a trial synthesis at 32 or 128. From run
   r15's unit counts, 32 would add about 1,700 cells rather than save any, and
   128 would grow the design as well (estimates, specification, Size). At 64
-  the design has 82,385 standard cells and ten macros at synthesis (run r07),
-  65% over the estimate of about 50,000 and within the locked ceiling of
-  100,000.
+  the design has 82,385 standard cells at synthesis (run r07), 65% over the
+  estimate and within the locked ceiling of 100,000.
+- Release 1.3's spare stage does not route: the router stops on pins of
+  release 1.2 beside the clusters (DRT-1231), which eight tries did not avoid
+  (run r25). `make signoff` fails at that level until it does.
 
 ## Tools
 
@@ -170,8 +170,7 @@ eco1-unit`) and `signoff run signoff/xcc_engine.toml --only
 lock,design,bench,mutants,coverage` (12 cores). Release 1.1's function groups
 (`make eco1-function`) run at its sign-off, not in CI. `.ci/run` installs what
 is missing, calls `make ci` and prints the time it took, 20 min 14 s on a clean
-clone of 1f24de5 with an empty home folder and nothing else running (24 min 6 s
-on 8eda3ca while a sign-off run shared the machine).
+clone of 1f24de5 with an empty home folder and nothing else running.
 
 ## Building
 
@@ -185,15 +184,14 @@ on 8eda3ca while a sign-off run shared the machine).
 | `make handoff-sdc`, `make handoff-sdc-check`, `make handoff-sdc-negative` | the stand-alone constraints, their port slacks against release 1.0's constraints with the sign-off helper, and the check on six doctored files |
 | `make own-checks`, `make own-checks-eco1`, `make own-checks-1250`, `make own-negative` | the own scripts of each level, and each script on a planted fault |
 | `make signoff-base`, `make signoff-eco1`, `make signoff-1250` | one level's `signoff run --record` and own scripts after its stages and hand-off |
-| `make signoff` | all three levels from a clean checkout, the grade's sign-off last because its `frozen` check reads release 1.1's database |
+| `make spare`, `make handoff-spare`, `make spare-report`, `make signoff-spare` | release 1.3's spare stage on the grade's ECO database, its hand-off, the spare report and its sign-off |
+| `make signoff` | all four levels from a clean checkout, the spare level beside release 1.1, the grade's sign-off last because its `frozen` check reads release 1.1's database |
 | `make eco1-function`, `make grade-measure`, `make shift-gate-probe` | release 1.1's function groups, the grade's endpoints by class, one port's checks through its clock gate |
 | `make vt-report`, `make vt-report-1250`, `make picture`, `make picture-eco1` | threshold mix and throughput tables, layout pictures |
 | `make zone-split`, `make check-lef`, `make view-timing`, `make margin-wires`, `make ir-sources` | outline from the synthesized areas, LEF and view checks, margin wires, drop with default activity |
 
-`make signoff` of all three levels from a fresh clone took 207 minutes in run
-r24 (commit 2982667), and of releases 1.0 and 1.1 201.5 minutes on eight
-threads in run r20 (commit cdfe06b). The times of every stage are in the run
-records.
+`make signoff` of the first three levels from a fresh clone took 207 minutes
+in run r24 (commit 2982667). The four levels have not been run from a clone.
 
 The RTL is in `rtl/`, the benches in `tb/`, the model in `model/`, bench inputs
 in `tests/cases/`, constraints in `constraints/`, flow settings and hooks in
