@@ -103,7 +103,10 @@ database had 365 in its first iteration and reached none in six.
    * - 8
      - the wires of the net on each such pin removed, then the full
        route again (the stage as committed)
-     - see below
+     - DRT-1231 on ``u_tx/low_hold[22]`` SE, then on ``u_pix_rx/in_user``
+       D; the third attempt passed the third iteration but stayed at
+       1,533 violations from its sixth iteration to its 64th, 1,003 of
+       them M2 shorts between the tie nets and nets of release 1.2
 
 The failing pins are scan flop inputs 2 to 3 um from a cluster, whose
 nets the router did not have to change. ``pin_access`` in a session of
@@ -113,6 +116,16 @@ route left on those pins are what the router cannot take up: once the
 net's wires are removed, the pin routes. The next attempt then stops on
 another such pin, and each attempt costs a full route of about ten
 minutes.
+
+The shorts that remain lie where a cluster's tie net crosses wires of
+release 1.2 on M2 (for example ``spare_c101_tie`` against
+``thresholds[11]`` and ``thresholds[12]``), so 40 tie pins a cluster in
+the packed regions ask more of M2 than the router frees by moving the
+old wires. Two courses are left for the next runs: place the clusters
+where M2 above the free sites is least used, with a tie cell beside each
+group of spares, or route the whole block again from new guides with the
+spares in place, which keeps every cell of release 1.2 where it is but
+changes its wires, and then repair timing by threshold swaps alone.
 
 Not run
 =======
