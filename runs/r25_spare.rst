@@ -117,6 +117,11 @@ net's wires are removed, the pin routes. The next attempt then stops on
 another such pin, and each attempt costs a full route of about ten
 minutes.
 
+That attempt went on to write its database, and the session's timing
+on its extraction, shorts and all, read a worst setup slack of +4.5 ps
+and a worst hold slack of +4.9 ps over both corners, against +4.5 and
++5.1 ps before the spares.
+
 The shorts that remain lie where a cluster's tie net crosses wires of
 release 1.2 on M2 (for example ``spare_c101_tie`` against
 ``thresholds[11]`` and ``thresholds[12]``), so 40 tie pins a cluster in
