@@ -1054,6 +1054,7 @@ vt-report-1250: eco1-src
 SPARE_RESULTS := $(GRADE_WORK)/results/asap7/xcc_engine/spare
 SPARE_REPORTS := $(GRADE_WORK)/reports/asap7/xcc_engine/eco
 SPARE_STAMP   := $(GRADE_WORK)/stamps/spare/9
+SPARE_CORES   := 8
 
 .PHONY: spare
 spare: eco-1250
@@ -1063,8 +1064,8 @@ spare: eco-1250
 	    echo "spare: inputs unchanged, kept"; \
 	else \
 	    rm -rf $(SPARE_RESULTS) $(SPARE_STAMP) && \
-	    $(GRADE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spare/spare.tcl RUN_LOG_NAME_STEM=9_spare && \
-	    $(GRADE_ORFS) FLOW_VARIANT=spare do-6_report do-gds && \
+	    $(GRADE_ORFS) NUM_CORES=$(SPARE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spare/spare.tcl RUN_LOG_NAME_STEM=9_spare && \
+	    $(GRADE_ORFS) NUM_CORES=$(SPARE_CORES) FLOW_VARIANT=spare do-6_report do-gds && \
 	    mv $(SPARE_STAMP).new $(SPARE_STAMP); \
 	fi
 

@@ -1267,8 +1267,9 @@ every input of the cluster goes to it. For the flop that is ``CLK``,
 ``SE``, ``SI`` and ``D``, so it is on no clock and in no chain. A tie
 drives 40 pins, about 33 fF at SS (46 pins in a ``core_regs`` cluster),
 and its Liberty sets no load limit. Outputs are left open. Cells are named
-``spare_cNNN_KIND`` (for example ``spare_c012_nand2``) and the tie nets
-``spare_cNNN_tie``. The project's own checks know the spares by that name
+``spare_cNNN_KIND`` (for example ``spare_c012_nand2``, and
+``spare_c012_tie`` for the tie cell) and the tie nets ``spare_cNNN_low``,
+because a net may not share its name with a cell in the netlist. The project's own checks know the spares by that name
 alone: the unloaded-cell check and the flop count of the floorplan and
 scan check leave out ``spare_*``.
 

@@ -356,7 +356,7 @@ global_route -start_incremental
 foreach cluster $clusters {
     lassign $cluster name centre members
     set tie [$block findInst ${name}_tie]
-    set net [odb::dbNet_create $block ${name}_tie]
+    set net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $net
     foreach inst $members {
         if {$inst eq $tie} continue
@@ -375,6 +375,24 @@ if {[env_var_equals SPARE_STOP_BEFORE_ROUTE 1]} {
     puts "SPARE: stopped before routing (SPARE_STOP_BEFORE_ROUTE)"
     exit
 }
+
+# SIGNAL WIRES
+# Routed round the old wires, the tie nets left the router stuck on M2
+# shorts and on pins of release 1.2 without an access point (DRT-1231, run
+# r25), so every signal net is routed again from new guides with the
+# spares in place. The clock nets keep their wires, and every cell of
+# release 1.2 keeps its place.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "SPARE: wires of $removed signal nets removed"
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -end_incremental
 
 # ROUTE
@@ -386,10 +404,9 @@ foreach net [$block getNets] {
     }
 }
 
-# The router stops in its third iteration on pins of release 1.2 beside
-# the clusters that it finds without an access point (DRT-1231 on
-# u_tx/low_hold[22] SE first, in every placement tried). The wires of the
-# net on that pin are then removed and the route runs again.
+# Should the router still stop on a pin without an access point
+# (DRT-1231), the wires of the net on that pin are removed and the route
+# runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/spare_route_drc.rpt -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
