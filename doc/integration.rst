@@ -721,22 +721,23 @@ Release 1.3 with spare cells
 Release 1.3 is release 1.2 with tied spare cells in its free sites, for a
 fix after tapeout that changes metal alone. Every cell of release 1.2 keeps
 its master and place, so release 1.3 drops into the chip floorplan in
-place of release 1.1 or 1.2. Its clusters are placed and tied (run r25),
-but its route is not finished, so it has no hand-off views yet, and the
-chip integrates release 1.2 until it has. This section says what will
-change at the chip.
+place of release 1.1 or 1.2. Its views are committed under
+``views/spare/`` (run r25), but it is not signed off yet, so the chip
+integrates release 1.2 until it is.
 
 What stays:
 
 - Outline, every pin's layer, shape and place, pin order, port names and
   the M9 supply pins. The LEF abstract's outline and pins equal release
-  1.2's.
+  1.2's, and its obstructions leave 0.211 um free at the south edge
+  (release 1.2: 0.175 um).
 - The netlist of release 1.2, its placement, clock tree, scan chains and
   chain order file, and the constraints of release 1.2
   (``constraints/1250``).
-- Timing at every port, since the spares drive nothing. The route beside
-  the clusters moves some wires of release 1.2, so the figures are those
-  of release 1.3's own sign-off run once it has one.
+- The port budgets. Every signal net was routed again, so the Liberty
+  views are release 1.3's own: setup at SS is +3.1 ps (release 1.2:
+  +4.5 ps) and hold at FF +5.0 ps (+5.1 ps), and the clk registers are
+  clocked 503.9 to 560.0 ps after the pin at SS.
 
 What changes:
 
@@ -745,7 +746,8 @@ What changes:
   therefore not release 1.2's, and the chip must take release 1.3's GDS
   in all eight copies to gain the spares.
 - Leakage and power. The 2,424 spares and 140 tie cells add leakage only,
-  since every input is held.
+  since every input is held: 1.351 mW against 1.350 mW, and 106.07 mW in
+  all at TT, as before (estimates).
 - The list of spare cells, ``xcc_engine_spare_cells.txt`` in the hand-off
   folder, gives each spare's name, master, centre in um and orientation,
   for the chip's ECO work.

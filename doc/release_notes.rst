@@ -18,10 +18,9 @@ Release 1.3 is release 1.2 with tied spare cells in its free sites, so that
 a late fix can be made in metal alone with the base layers of all eight
 copies kept. Its sign-off level is ``xcc_engine_spare``, whose locked
 limits are the grade's. The plan is in the specification (Spare cells) and
-its review in the design review (S-1 to S-11). Release 1.3 is not built
-yet: its clusters are placed and tied, but its route does not finish, so
-it has no hand-off views and no sign-off run (run r25, and the row
-``spare_route`` in ``signoff/pending``).
+its review in the design review (S-1 to S-11). It comes from run r25 on
+run r24's build folder, and its views are committed under
+``views/spare/``.
 
 Changes
 -------
@@ -34,8 +33,10 @@ Changes
   grid also hold an ``AO22x1`` and a ``NAND2x1`` in SLVT. That is 2,424
   spares, 2.6% of the standard cells, every kind within 18.6 um of every
   standard cell (``make spare-report`` on the placed database).
-- No cell of release 1.2 moves or goes, and the clock tree, chains and
-  constraints are release 1.2's. Fill round the clusters is placed again.
+- No cell of release 1.2 moves, goes or changes size, and the clock tree,
+  chains and constraints are release 1.2's. Every signal net was routed
+  again with the spares in place (62,586 nets changed), and fill round
+  the clusters is placed again.
 - A read data bit of ``core_regs`` with less slack than an SLVT mux stage
   cannot take a new stage in metal alone, and a change to it needs the
   base layers.
@@ -43,10 +44,18 @@ Changes
 Status
 ------
 
-``make spare`` places the clusters and stops in its detailed route with
-DRT-1231 on scan flop pins of release 1.2 beside them, which eight
-different tries in run r25 did not avoid. ``make signoff`` builds and
-signs off releases 1.0 to 1.2 as before and fails at the spare level.
+Routed round release 1.2's wires, the tie nets stopped the router
+(DRT-1231 and M2 shorts) in eight tries of run r25, so the stage routes
+every signal net again from new guides, which ended with no violation.
+``signoff run signoff/xcc_engine_spare.toml --record`` then passed 29
+groups, ``frozen`` among them, and failed ``rebuilt`` alone, which ran
+before the views were committed, and ``--only rebuilt`` passed. Every own
+script passed on the database. Setup at SS is +3.1 ps (release 1.2:
++4.5 ps), hold at FF +5.0 ps (+5.1 ps), power 106.07 mW and leakage
+1.351 mW (1.350 mW). Release 1.3 is not signed off: no ``make signoff``
+of the four levels from a fresh clone and no ``--release`` run of the
+spare level have been made (``spare_fresh_clone`` in
+``signoff/pending``).
 
 Release 1.2
 ===========

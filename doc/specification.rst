@@ -1252,7 +1252,9 @@ and decap cells, and cells and macros take 60.8% of its core (run r24). Each
 spare takes the free position nearest its cluster's centre, with one free
 site between it and any other cell. Fill comes out before the route, as
 in the ECO stages, and the flow's fill step puts it back after, round the
-clusters. No spare goes within one row and two sites of a cell on a path
+clusters. Every signal net is then routed again from new guides with the
+spares in place and the clock nets' wires kept, because the tie nets
+routed round the old wires left the router stuck (run r25). No spare goes within one row and two sites of a cell on a path
 with less than 15 ps of setup slack or 10 ps of hold slack, because the
 router moves wires beside new pins. Where a region has no free sites near
 a cluster's centre, as at a macro or in the packed transform region, the

@@ -280,12 +280,12 @@ and placement parasitics at both corners. Routed figures are sign-off's.
    * - r25
      - release 1.2's ECO database of r24, spare stage of this commit
      - as r22
-     - spare clusters placed (140 clusters, 2,424 spares) and the route started in eight tries, each stopped by DRT-1231 on a pin of release 1.2 (r25_spare.rst)
-     - +4.5 before the spares (session, SS)
+     - spare clusters placed (140 clusters, 2,424 spares); eight tries of routing the tie nets round release 1.2's wires stopped on DRT-1231 or M2 shorts; the ninth routed every signal net again, then hand-off, ``--record`` sign-off (29 groups passed, ``rebuilt`` before the views were committed) and own scripts (r25_spare.rst)
+     - +3.1 (sign-off, SS)
+     - 0
+     - 0 (sign-off, every corner and mode)
      - 
-     - 
-     - 
-     - 1,679 and 769 after the route's first two iterations
+     - 0 (router and sign-off DRC)
      - 81,834
      - 346.7 x 86.7
 

@@ -3,10 +3,12 @@ Run r25: spare clusters on release 1.2
 =======================================
 
 r25 ran the spare stage (``flow/spare/spare.tcl``, ``make spare``) on
-release 1.2's ECO database from run r24's build folder, on seven threads,
-in several tries. Each try placed the clusters of the specification's
-Spare cells section, tied them and started the detailed route. None has
-yet reached a routed database, so release 1.3 has no sign-off run.
+release 1.2's ECO database from run r24's build folder, in nine tries.
+Each try placed the clusters of the specification's Spare cells section,
+tied them and started the detailed route. The first eight, on seven
+threads, routed the tie nets round the wires of release 1.2 and never
+finished. The ninth, on eight threads, routed every signal net again from
+new guides with the spares in place and ended with no violation.
 
 Placement
 =========
@@ -126,17 +128,118 @@ The shorts that remain lie where a cluster's tie net crosses wires of
 release 1.2 on M2 (for example ``spare_c101_tie`` against
 ``thresholds[11]`` and ``thresholds[12]``), so 40 tie pins a cluster in
 the packed regions ask more of M2 than the router frees by moving the
-old wires. Two courses are left for the next runs: place the clusters
-where M2 above the free sites is least used, with a tie cell beside each
-group of spares, or route the whole block again from new guides with the
-spares in place, which keeps every cell of release 1.2 where it is but
-changes its wires, and then repair timing by threshold swaps alone.
+old wires. The ninth try took the second of the two courses that were left: it
+keeps every cell of release 1.2 in place and the clock nets' wires, and
+routes every other signal net again from new guides with the spares in
+place (the first course would have placed the clusters where M2 is least
+used). It removed the wires of 90,516 signal nets, and the router then
+went::
+
+    [INFO DRT-0199]   Number of violations = 24339.
+    [INFO DRT-0199]   Number of violations = 2752.
+    [INFO DRT-0199]   Number of violations = 1472.
+    [INFO DRT-0199]   Number of violations = 51.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    SPARE: router violations after the route: 0
+    SPARE after the route, extracted: worst setup slack 3.1 ps, worst hold slack 5.0 ps
+
+in 15 min 56 s of detailed routing, with 416,187 um of wire (release 1.2:
+415,463 um) and no DRT-1231. The session's timing over both corners fell
+1.4 ps in setup from release 1.2's +4.5 ps. This is the stage as
+committed.
+
+Netlist names
+=============
+
+The first sign-off run on that database stopped in ``structure`` and
+``crossings``, because each tie net had its tie cell's name, which the
+netlist cannot hold::
+
+    ERROR: Cannot add cell `\spare_c000_tie' because a signal with the same name was already created
+
+The stage now names the tie nets ``spare_cNNN_low``. The 140 nets of the
+ninth try's database were renamed so in place, without a new route, and
+the flow's final report and GDS merge were run again on it. That is the
+database signed off below.
+
+Sign-off
+========
+
+``signoff run signoff/xcc_engine_spare.toml -j 7 --record`` on that
+database (26 minutes) passed 29 groups and failed ``rebuilt`` alone,
+which ran before the views under ``views/spare/`` were committed.
+``signoff run --only rebuilt`` then passed 4 of 4 items::
+
+    SIGNOFF FAIL xcc_engine_spare (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+    PASS  rebuilt      4 of 4 items passed, 0 s
+
+``frozen`` passed 7 of 7 items against release 1.2's ECO database, with
+2,564 cells added and none moved, removed or resized, and 62,586 nets
+rerouted. The LEF's outline and pins equal release 1.2's, and only its
+obstructions differ (0.211 um free at the south edge, against 0.175 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r22)
+     - Release 1.3 (r25)
+   * - Setup at SS / TT / FF, func (ps)
+     - +4.5 / +97.9 / +148.7
+     - +3.1 / +98.0 / +148.9
+   * - Setup at SS, shift (ps)
+     - +198.7
+     - +198.4
+   * - Hold at SS / TT / FF (ps)
+     - +20.7 / +13.9 / +5.1
+     - +22.3 / +13.5 / +5.0
+   * - clk skew and latest insertion at SS, FF (ps)
+     - 43.5 and 560.8, 41.4 and 350.5
+     - 43.5 and 560.0, 40.9 and 350.0
+   * - Power at TT, of it leakage (mW)
+     - 106.07, 1.350
+     - 106.07, 1.351
+   * - Static drop, VDD
+     - 2.06%
+     - 2.06%
+   * - Placed cells, utilization
+     - 92,183, 60.8%
+     - 94,747, 61.8%
+   * - Wire (um)
+     - 415,463
+     - 416,187
+
+Every own script passed on the database (``make own-checks-spare``, 9
+minutes)::
+
+    SCAN SHIFT PASS: 8 chains of 1352 to 1353 flops, 1609 cycles
+    RESET X PASS: six control outputs known at every clk edge from the end of their reset to 1000 cycles after both
+    VT MIX PASS: SLVT 1.8% (at most 35%), RVT 79.5% (at least 30%)
+    CLOCK FIGURES PASS: slow corner
+    CLOCK FIGURES PASS: fast corner
+    router violations 0
+    UNLOADED CELLS: 2564 cells matching spare_* left out
+    UNLOADED CELLS PASS: 91331 cells checked
+    PASS: floorplan and scan targets
+    SPARE REPORT PASS: every kind within 20 um of every standard cell, every spare tied
+
+The reset check ran on the netlist and on the revision 2 RTL, and the six
+stand-alone constraint files matched every port slack of the grade's
+constraints within 0.5 ps (390 port checks in ``func``, 250 in
+``shift``). The negative runs of the spare report, the floorplan and scan
+check and the unloaded-cell check failed as they must, on the placed
+database of try 6: an ``XOR2x1`` left in one cluster, an input off its
+tie and an output given a load, the spare flops counted (10,959 ``SDFH``
+cells against 10,819 in the chains), and the spares counted as unloaded
+cells.
 
 Not run
 =======
 
-The spare stage has no routed database yet, so release 1.3 has no
-extraction, timing after the route, hand-off, sign-off run or own
-scripts, and its views are not committed. ``make signoff`` builds the
-spare level after the grade's hand-off and fails there until the stage
-routes. Releases 1.0 to 1.2 are untouched by it.
+The ninth try was made outside make with the script of the committed
+stage (the same text but for its output folder and the tie nets' names),
+so no ``make spare`` in a clean checkout has run it yet, and no ``make
+signoff`` of the four levels from a fresh clone has been made. The
+``--release`` run of the spare level was not made.

@@ -59,3 +59,23 @@ xcc_engine_eco1,setup_slack_ns,0.001173
 xcc_engine_eco1,synth_cells,81834
 xcc_engine_eco1,timed_endpoints,45328
 xcc_engine_eco1,wire_length_um,414822
+xcc_engine_spare,bench_conflict_cycles,236
+xcc_engine_spare,bench_frame_cycles,8251
+xcc_engine_spare,bench_readout_cycles,1536
+xcc_engine_spare,bench_transform_stall_cycles,0
+xcc_engine_spare,bench_workload_frames,4
+xcc_engine_spare,bench_xform_cycles,4596
+xcc_engine_spare,cell_area_um2,12729.5
+xcc_engine_spare,core_area_um2,29344.2
+xcc_engine_spare,die_area_um2,30051.4
+xcc_engine_spare,die_aspect,4.00062
+xcc_engine_spare,excepted_endpoints,348
+xcc_engine_spare,exceptions,22
+xcc_engine_spare,hold_slack_ns,0.004992
+xcc_engine_spare,max_delays_ns,0.8
+xcc_engine_spare,period_ns,0.8
+xcc_engine_spare,power_mw,106.066
+xcc_engine_spare,setup_slack_ns,0.00313
+xcc_engine_spare,synth_cells,81834
+xcc_engine_spare,timed_endpoints,45328
+xcc_engine_spare,wire_length_um,416188

@@ -8,8 +8,8 @@ spectrum and its normalized angular autocorrelation. Both are added to running
 sums over a run of frames and streamed out at the end of the run. The engine is
 hardened in ASAP7 as one flat macro with ten SRAM macros, and the chip places
 eight copies side by side. Releases 1.0 and 1.1 run at 1.125 GHz, release
-1.2 is a speed grade of release 1.1 at 1.25 GHz, and release 1.3, release 1.2
-with spare cells for metal-only fixes, is not built yet.
+1.2 is a speed grade of release 1.1 at 1.25 GHz, and release 1.3 is release
+1.2 with spare cells for metal-only fixes.
 
 ![Routed layout of release 1.2](runs/r22_routed.png)
 
@@ -19,34 +19,34 @@ and separation (cyan), the running-sum macro, and the divider and accumulator.
 
 ## Targets and results
 
-| Target | Specification | Source | 1.0 (r17) | 1.1 (r19) | 1.2 (r22) |
-|---|---|---|---|---|---|
-| Setup at SS, routed (TNS 0) | 889 ps (1.2: 800 ps) | `signoff` | +3.65 ps | +1.17 ps | +4.5 ps |
-| Setup at TT / FF, func | no miss | `signoff` | +135.3 / +204.9 ps | +135.3 / +205.4 ps | +97.9 / +148.7 ps |
-| Setup in mode shift, SS | no miss | `signoff` | +272.4 ps or more | +276.0 ps or more | +198.7 ps or more |
-| Hold at SS / TT / FF | no miss | `signoff` | +17.4 / +12.8 / +5.7 ps | +18.2 / +13.3 / +5.4 ps | +20.7 / +13.9 / +5.1 ps |
-| Port registers from the mean, SS | clk 44.5 ps (1.2: 40 ps) | `signoff` | 16.9 ps (pclk 12.0 ps) | 17.8 ps (pclk 12.2 ps) | 10.6 ps (pclk 23.1 ps) |
-| Skew and insertion, clk flops, SS | 60 and 650 ps (1.2: 54 and 585 ps) | `scripts/clock_figures.tcl` | 49.6 and 564.5 ps | 52.2 and 564.3 ps | 43.5 and 560.8 ps |
-| Clock pin slew at TT | 60 ps | `signoff` | 46.7 ps | 46.7 ps | 45.7 ps |
-| Slew and capacitance | Liberty limits | `signoff` | none over | none over | pass |
-| Static IR drop (estimate) | 3% per rail | `signoff` | VDD 1.89%, VSS 1.60% | VDD 1.89% | VDD 2.06%, VSS 1.75% |
-| Vt mix, routed | SLVT at most 35%, RVT at least 30% | own Vt check | SLVT 0.1%, RVT 80.7% | SLVT 0.1%, RVT 80.6% | SLVT 1.8%, RVT 79.6% |
-| Power at TT, workload (estimate) | none | `signoff` | 97.45 mW | 97.46 mW (leakage 1.33 mW) | 106.07 mW (leakage 1.35 mW) |
-| DRC, LVS | clean | `signoff` | clean | clean | clean |
-| Router count after the ECO route | 0 | `make own-route` | 0 | 0 | 0 |
-| Scan shift, reset X | pass | own netlist benches | 8 chains of 1,352 to 1,353 flops | 8 chains, 10,819 flops | 8 chains, 10,819 flops |
-| Frame intake, stall, readout, transform (cycles) | 8,600, 0, about 1,536, within one frame | testbench `+test=workload` | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 |
-| Bin update | at most 5 cycles, no stall back to back | `bin_bank_tb` | 3 edges | unit unchanged | unit unchanged |
-| Outline | four to one, at most 31,214 um2 | `signoff` | 346.734 x 86.670 um, 30,051 um2 | kept | kept |
-| Utilization | 54% at the start | `scripts/clock_figures.tcl` | 53.2% routed | | |
-| Cells | about 50,000 (estimate), 100,000 locked | `signoff`, `make vt-report` | 82,385 synthesized, 88,637 routed | 81,834 synthesized, 88,957 placed | 81,834 synthesized, 92,183 routed |
-| Cells without a load | none in 1.2 | `make own-unloaded` | two tree buffers | 5 (cones, two tree buffers) | 0 of 91,331 |
-| ECO moves and removals | 0 and 0 | `signoff` `frozen` | | 0 and 0 (320 added, 16 resized, 477 nets rerouted) | |
-| Wire, routed | no overflow, no violation | `signoff` | 411,489 um | 414,822 um | 415,463 um |
+| Target | Specification | Source | 1.0 (r17) | 1.1 (r19) | 1.2 (r22) | 1.3 (r25) |
+|---|---|---|---|---|---|---|
+| Setup at SS, routed (TNS 0) | 889 ps (1.2: 800 ps) | `signoff` | +3.65 ps | +1.17 ps | +4.5 ps | +3.1 ps |
+| Setup at TT / FF, func | no miss | `signoff` | +135.3 / +204.9 ps | +135.3 / +205.4 ps | +97.9 / +148.7 ps | +98.0 / +148.9 ps |
+| Setup in mode shift, SS | no miss | `signoff` | +272.4 ps or more | +276.0 ps or more | +198.7 ps or more | +198.4 ps or more |
+| Hold at SS / TT / FF | no miss | `signoff` | +17.4 / +12.8 / +5.7 ps | +18.2 / +13.3 / +5.4 ps | +20.7 / +13.9 / +5.1 ps | +22.3 / +13.5 / +5.0 ps |
+| Port registers from the mean, SS | clk 44.5 ps (1.2: 40 ps) | `signoff` | 16.9 ps (pclk 12.0 ps) | 17.8 ps (pclk 12.2 ps) | 10.6 ps (pclk 23.1 ps) | within 40 ps (pclk 23.0 ps) |
+| Skew and insertion, clk flops, SS | 60 and 650 ps (1.2: 54 and 585 ps) | `scripts/clock_figures.tcl` | 49.6 and 564.5 ps | 52.2 and 564.3 ps | 43.5 and 560.8 ps | 43.5 and 560.0 ps |
+| Clock pin slew at TT | 60 ps | `signoff` | 46.7 ps | 46.7 ps | 45.7 ps | 45.7 ps |
+| Slew and capacitance | Liberty limits | `signoff` | none over | none over | pass | pass |
+| Static IR drop (estimate) | 3% per rail | `signoff` | VDD 1.89%, VSS 1.60% | VDD 1.89% | VDD 2.06%, VSS 1.75% | VDD 2.06% |
+| Vt mix, routed | SLVT at most 35%, RVT at least 30% | own Vt check | SLVT 0.1%, RVT 80.7% | SLVT 0.1%, RVT 80.6% | SLVT 1.8%, RVT 79.6% | SLVT 1.8%, RVT 79.5% |
+| Power at TT, workload (estimate) | none | `signoff` | 97.45 mW | 97.46 mW (leakage 1.33 mW) | 106.07 mW (leakage 1.35 mW) | 106.07 mW (leakage 1.35 mW) |
+| DRC, LVS | clean | `signoff` | clean | clean | clean | clean |
+| Router count after the ECO route | 0 | `make own-route` | 0 | 0 | 0 | 0 |
+| Scan shift, reset X | pass | own netlist benches | 8 chains of 1,352 to 1,353 flops | 8 chains, 10,819 flops | 8 chains, 10,819 flops | 8 chains, 10,819 flops |
+| Frame intake, stall, readout, transform (cycles) | 8,600, 0, about 1,536, within one frame | testbench `+test=workload` | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 |
+| Bin update | at most 5 cycles, no stall back to back | `bin_bank_tb` | 3 edges | unit unchanged | unit unchanged | unit unchanged |
+| Outline | four to one, at most 31,214 um2 | `signoff` | 346.734 x 86.670 um, 30,051 um2 | kept | kept | kept |
+| Utilization | 54% at the start | `scripts/clock_figures.tcl` | 53.2% routed | | | |
+| Cells | about 50,000 (estimate), 100,000 locked | `signoff`, `make vt-report` | 82,385 synthesized, 88,637 routed | 81,834 synthesized, 88,957 placed | 81,834 synthesized, 92,183 routed | 81,834 synthesized, 94,747 routed (2,424 spares) |
+| Cells without a load | none in 1.2 | `make own-unloaded` | two tree buffers | 5 (cones, two tree buffers) | 0 of 91,331 | 0 besides the spares |
+| ECO moves and removals | 0 and 0 | `signoff` `frozen` | | 0 and 0 (320 added, 16 resized, 477 nets rerouted) | | 0 and 0 (2,564 added, 62,586 nets rerouted) |
+| Wire, routed | no overflow, no violation | `signoff` | 411,489 um | 414,822 um | 415,463 um | 416,187 um |
 
 Release 1.0's sign-off figures are from r17's release run, release 1.1's from
-r19's `--record` run and release 1.2's from r22. Runs r20 and r24 repeated them
-exactly ([runs/signoff.csv](runs/signoff.csv)). Figures that rest on the
+r19's `--record` run, release 1.2's from r22 (repeated by r20 and r24) and
+release 1.3's from r25 ([runs/signoff.csv](runs/signoff.csv)). Figures that rest on the
 macros' typical-only views (timing through a macro, power, IR drop) are
 estimates. For release 1.0, sign-off also reports a `clock_skew_ns` of 71.6 ps
 by its own definition, with no bar. The specification's skew is the spread of
@@ -63,17 +63,19 @@ committed ones. The grade's `--release` run on its build folder then ended
 `SIGNOFF PASS` (30 groups).
 
 | Release | Level | Built from | Signed off |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `xcc_engine` | run r17, views of 9cb2822, documents of 31c315b | r17 release run from 1a29546 (30 groups), r20, r24 |
 | 1.1 | `xcc_engine_eco1` | commit c2f2205 on r19's release 1.0 database, views `views/eco1/` | r19 (`--release` 31 groups), r20 from a fresh clone of cdfe06b, r24 |
 | 1.2 | `xcc_engine_1250` | commit d4c71c2 (`make eco-1250`, run r22), views `views/1250/` | r22 (`--release` 31 groups), r24 |
+| 1.3 | `xcc_engine_spare` | commit b806e71 (spare stage, run r25), views `views/spare/` | not signed off (r25 `--record` 29 groups, `rebuilt` before the views) |
 
 Every target of the specification is met at levels 1.0 to 1.2. Release 1.3
-(level `xcc_engine_spare`, spare cells) is open: run r25 placed and tied its
-140 clusters of 2,424 spares, 2.6% of the cells, every kind within 18.6 um of
-every cell, but its detailed route stops on DRT-1231 in every try so far
-([runs/r25_spare.rst](runs/r25_spare.rst)), and it has no sign-off run.
-`signoff/pending` holds three rows: `spare_route` for that, `cell_count`
+(level `xcc_engine_spare`, run r25, stage and views of commit b806e71) adds 140
+clusters of 2,424 spares (2.6% of the cells; in each, a scan flop and 16
+gates, four of them LVT, plus SLVT gates in the 22 `core_regs` clusters), every
+kind within 18.6 um of every cell ([runs/r25_spare.rst](runs/r25_spare.rst)).
+Every own script passed on it.
+`signoff/pending` holds three rows: `spare_fresh_clone` for that, `cell_count`
 (82,385 cells at synthesis against the estimate of about 50,000, no target),
 and `shift_port_checks`, a `tool:` row on OpenSTA's handling of clock gates in
 mode shift. The release note is
@@ -100,8 +102,7 @@ listed in [runs/README.rst](runs/README.rst).
   own-unloaded` fails on both. The grade removes them before its global route,
   and the releases are kept as built.
 - The ECO's clock leaf balance delays 54 leaves by the measured arrivals of
-  one routed database. It is a fix after the route, and its 50 ps window
-  leaves 10 ps under the target.
+  one routed database, a fix after the route with 10 ps under the target.
 - The router runs wires in the long edges' 0.54 um margin (21 nets in r17,
   the nearest 0.216 um from the edge, `make margin-wires`), and the LEF
   obstructions stop short of both long edges by more than the M2 to M6
@@ -110,9 +111,8 @@ listed in [runs/README.rst](runs/README.rst).
   standard-cell power at TT). With OpenSTA's default activity at SS (229 mW)
   the drop on VDD is 11.5% (`make ir-sources`). The flow's own 16.9% at
   304 mW differs, for a reason not traced.
-- The die height (86.670 um) is not a whole number of M4 tracks. A pitch of
-  86.688 um (1,806 tracks) keeps stacked copies on the chip's M4 grid
-  (integration notes).
+- The die height (86.670 um) is not a whole number of M4 tracks; a pitch of
+  86.688 um keeps stacked copies on the chip's M4 grid (integration notes).
 - Release 1.0's constraints call `at_mean_arrival` from the sign-off
   command's helper, which the chip must load or replace. Read in OpenSTA on
   the Verilog netlist, their patterns `u_regs?ack_rdata*` and
@@ -143,9 +143,9 @@ listed in [runs/README.rst](runs/README.rst).
   128 would grow the design as well (estimates, specification, Size). At 64
   the design has 82,385 standard cells at synthesis (run r07), 65% over the
   estimate and within the locked ceiling of 100,000.
-- Release 1.3's spare stage does not route: the router stops on pins of
-  release 1.2 beside the clusters (DRT-1231), which eight tries did not avoid
-  (run r25). `make signoff` fails at that level until it does.
+- Release 1.3's spare stage routes every signal net again, because routed
+  round release 1.2's wires the tie nets stopped the router (DRT-1231, M2
+  shorts) in eight tries (run r25). Setup at SS fell from +4.5 to +3.1 ps.
 
 ## Tools
 
