@@ -49,13 +49,12 @@ Routed round release 1.2's wires, the tie nets stopped the router
 every signal net again from new guides, which ended with no violation.
 ``signoff run signoff/xcc_engine_spare.toml --record`` then passed 29
 groups, ``frozen`` among them, and failed ``rebuilt`` alone, which ran
-before the views were committed, and ``--only rebuilt`` passed. Every own
+before the views were committed, and ``--only rebuilt`` passed. The
+``--release`` run then ended ``SIGNOFF PASS`` (31 groups). Every own
 script passed on the database. Setup at SS is +3.1 ps (release 1.2:
 +4.5 ps), hold at FF +5.0 ps (+5.1 ps), power 106.07 mW and leakage
-1.351 mW (1.350 mW). Release 1.3 is not signed off: no ``make signoff``
-of the four levels from a fresh clone and no ``--release`` run of the
-spare level have been made (``spare_fresh_clone`` in
-``signoff/pending``).
+1.351 mW (1.350 mW). No ``make signoff`` of the four levels from a fresh
+clone has been made yet (``spare_fresh_clone`` in ``signoff/pending``).
 
 Release 1.2
 ===========

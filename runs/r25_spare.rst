@@ -211,6 +211,12 @@ obstructions differ (0.211 um free at the south edge, against 0.175 um).
      - 415,463
      - 416,187
 
+``signoff run signoff/xcc_engine_spare.toml --release`` on the same build
+folder, after the views were committed, then ended (14 threads, 25
+minutes)::
+
+    SIGNOFF PASS xcc_engine_spare: 31 passed; not applicable: antenna, levels, faults
+
 Every own script passed on the database (``make own-checks-spare``, 9
 minutes)::
 
@@ -241,5 +247,4 @@ Not run
 The ninth try was made outside make with the script of the committed
 stage (the same text but for its output folder and the tie nets' names),
 so no ``make spare`` in a clean checkout has run it yet, and no ``make
-signoff`` of the four levels from a fresh clone has been made. The
-``--release`` run of the spare level was not made.
+signoff`` of the four levels from a fresh clone has been made.
