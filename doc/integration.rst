@@ -722,8 +722,10 @@ Release 1.3 is release 1.2 with tied spare cells in its free sites, for a
 fix after tapeout that changes metal alone. Every cell of release 1.2 keeps
 its master and place, so release 1.3 drops into the chip floorplan in
 place of release 1.1 or 1.2. Its views are committed under
-``views/spare/`` (run r25), but it is not signed off yet, so the chip
-integrates release 1.2 until it is.
+``views/spare/`` (run r25). It is signed off: its ``--release`` run ended
+``SIGNOFF PASS`` on r25's database, and again on the database that one
+``make signoff`` from a fresh clone built in run r26, whose views equal
+the committed ones.
 
 What stays:
 

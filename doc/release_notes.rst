@@ -53,8 +53,18 @@ before the views were committed, and ``--only rebuilt`` passed. The
 ``--release`` run then ended ``SIGNOFF PASS`` (31 groups). Every own
 script passed on the database. Setup at SS is +3.1 ps (release 1.2:
 +4.5 ps), hold at FF +5.0 ps (+5.1 ps), power 106.07 mW and leakage
-1.351 mW (1.350 mW). No ``make signoff`` of the four levels from a fresh
-clone has been made yet (``spare_fresh_clone`` in ``signoff/pending``).
+1.351 mW (1.350 mW).
+
+Run r26, one ``make signoff`` of all four levels from a fresh clone of
+commit 2a431b5 with empty build and home folders, ran the committed spare
+stage through make. Its route repeated r25's line for line (0 violations,
+416,187 um), the views came out byte-identical to ``views/spare/``, and
+``runs/signoff.csv`` was rewritten unchanged. It ended ``SIGNOFF PASS`` at
+all four levels, every own script passed on all four databases, and the
+whole run took 235 minutes on 15 cores. ``signoff run
+signoff/xcc_engine_spare.toml --release`` on its build folder then ended
+``SIGNOFF PASS`` (31 groups) in 24 minutes
+(``runs/r26_fresh_clone.rst``).
 
 Release 1.2
 ===========

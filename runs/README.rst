@@ -5,7 +5,8 @@ Runs
 Every run below was made at 889 ps at the slow corner (SS, RVT and LVT
 in synthesis, SLVT admitted only in the repair after the clock tree), with
 scan flops and chains, except r21 and r22, which are at the 1.25 GHz
-grade's 800 ps (SLVT also admitted in r22's ECO repair). Placed timing is OpenSTA on the placed database with
+grade's 800 ps (SLVT also admitted in r22's ECO repair), and r24 to r26,
+whose grade and release 1.3 are at 800 ps. Placed timing is OpenSTA on the placed database with
 ideal clocks, 27 ps of setup uncertainty, 5% derates and placement
 parasitics. Timing after the tree is the flow's own, with propagated clocks
 and placement parasitics at both corners. Routed figures are sign-off's.
@@ -288,6 +289,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router and sign-off DRC)
      - 81,834
      - 346.7 x 86.7
+   * - r26
+     - 2a431b5 (releases 1.0 and 1.1 as r20, the grade as r22, release 1.3 as r25)
+     - as r20 and r22
+     - ``make signoff`` from a fresh clone through all four levels: release 1.0 and 1.1 beside the grade, the spare stage and the spare level's sign-off, then the grade's sign-off and own scripts (r26_fresh_clone.rst)
+     - +3.65 (1.0), +1.17 (1.1), +4.5 (1.2), +3.1 (1.3), sign-off, SS, as r20, r22 and r25
+     - 0
+     - 0 (sign-off, every corner and mode)
+     - 
+     - 0 (router and sign-off DRC)
+     - 82,385 (1.0), 81,834 (1.1 to 1.3)
+     - 346.7 x 86.7
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -333,7 +345,7 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
 ``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
-``r24_fresh_clone.rst``, ``r25_spare.rst``.
+``r24_fresh_clone.rst``, ``r25_spare.rst``, ``r26_fresh_clone.rst``.
 
 Run r18 was ``make signoff`` from a fresh clone of 97b848e on eight
 threads, with empty build and home folders. It rebuilt r17's database:
@@ -379,6 +391,16 @@ r24's build folder then ended ``SIGNOFF PASS`` (30 groups, ``rebuilt``,
 ``frozen``, ``equiv`` and ``record`` among them; ``lock`` not applicable
 in the clone) in 21 minutes.
 
+Run r26 was one ``make signoff`` of all four levels from a fresh clone of
+2a431b5, in 235 minutes. It ended ``SIGNOFF PASS`` at ``xcc_engine``,
+``xcc_engine_eco1``, ``xcc_engine_spare`` and ``xcc_engine_1250`` with
+every own script passing, rewrote ``signoff.csv`` unchanged and rebuilt
+the views of all four levels byte-identical to the committed ones; the
+spare stage run by make repeated r25's route line for line.
+``signoff run signoff/xcc_engine_spare.toml --release`` on r26's build
+folder then ended ``SIGNOFF PASS`` (31 groups, ``lock``, ``rebuilt``,
+``frozen``, ``equiv`` and ``record`` among them) in 24 minutes.
+
 ``make signoff`` of release 1.0 alone from a fresh clone took 199 minutes
 in r13 and 265 minutes in r18, on the machines of those runs. In r15, with
 no non-default rule on the clock nets, detailed routing took 56 minutes and
@@ -390,5 +412,5 @@ minutes on seven threads (synthesis and floorplan 4, placement 12, tree
 10, global route 17, detailed route 27, final reports and ECO about 32),
 its hand-off in about 5, its ``--record`` sign-off in 30 and its own
 scripts in about 11. Both levels of r20 took 201.5 minutes and all three
-levels of r24 took 207 minutes, with the time of every part in their
-records.
+levels of r24 took 207 minutes, and all four levels of r26 235 minutes,
+with the time of every part in their records.

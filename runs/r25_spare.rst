@@ -248,3 +248,8 @@ The ninth try was made outside make with the script of the committed
 stage (the same text but for its output folder and the tie nets' names),
 so no ``make spare`` in a clean checkout has run it yet, and no ``make
 signoff`` of the four levels from a fresh clone has been made.
+
+Run r26 later ran the committed stage through make in one ``make
+signoff`` of the four levels from a fresh clone; its route repeated the
+ninth try's line for line and its views equal the committed ones
+(``r26_fresh_clone.rst``).

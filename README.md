@@ -54,31 +54,30 @@ the clk flops' arrivals that `scripts/clock_figures.tcl` measures.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Run r24, one `make signoff` of all
-three levels from a fresh clone of commit 2982667, ended `SIGNOFF PASS` at
-`xcc_engine` (28 groups), `xcc_engine_eco1` (29) and `xcc_engine_1250` (29)
-with every own script passing, in 207 minutes. It rewrote `runs/signoff.csv`
-unchanged and rebuilt the views of all three levels byte-identical to the
-committed ones. The grade's `--release` run on its build folder then ended
-`SIGNOFF PASS` (30 groups).
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Run r26, one `make signoff` of
+all four levels from a fresh clone of commit 2a431b5, ended `SIGNOFF PASS` at
+`xcc_engine` (28 groups), `xcc_engine_eco1` (29), `xcc_engine_spare` (29) and
+`xcc_engine_1250` (29) with every own script passing, in 235 minutes. It
+rewrote `runs/signoff.csv` unchanged and rebuilt the views of all four levels
+byte-identical to the committed ones. Release 1.3's `--release` run on its
+build folder then ended `SIGNOFF PASS` (31 groups)
+([runs/r26_fresh_clone.rst](runs/r26_fresh_clone.rst)).
 
 | Release | Level | Built from | Signed off |
-|---|---|---|---|---|
-| 1.0 | `xcc_engine` | run r17, views of 9cb2822, documents of 31c315b | r17 release run from 1a29546 (30 groups), r20, r24 |
-| 1.1 | `xcc_engine_eco1` | commit c2f2205 on r19's release 1.0 database, views `views/eco1/` | r19 (`--release` 31 groups), r20 from a fresh clone of cdfe06b, r24 |
-| 1.2 | `xcc_engine_1250` | commit d4c71c2 (`make eco-1250`, run r22), views `views/1250/` | r22 (`--release` 31 groups), r24 |
-| 1.3 | `xcc_engine_spare` | commit b806e71 (spare stage, run r25), views `views/spare/` | r25 `--release` (31 groups); no fresh-clone run yet |
+|---|---|---|---|
+| 1.0 | `xcc_engine` | run r17, views of 9cb2822, documents of 31c315b | r17 release run from 1a29546 (30 groups), r20, r24, r26 |
+| 1.1 | `xcc_engine_eco1` | commit c2f2205 on r19's release 1.0 database, views `views/eco1/` | r19 (`--release` 31 groups), r20 from a fresh clone of cdfe06b, r24, r26 |
+| 1.2 | `xcc_engine_1250` | commit d4c71c2 (`make eco-1250`, run r22), views `views/1250/` | r22 (`--release` 31 groups), r24, r26 |
+| 1.3 | `xcc_engine_spare` | commit b806e71 (spare stage, run r25), views `views/spare/` | r25 `--release` (31 groups), r26 from a fresh clone of 2a431b5 (`--release` 31 groups) |
 
-Every target of the specification is met at levels 1.0 to 1.2. Release 1.3
-(level `xcc_engine_spare`, run r25, stage and views of commit b806e71) adds 140
-clusters of 2,424 spares (2.6% of the cells; in each, a scan flop and 16
-gates, four of them LVT, plus SLVT gates in the 22 `core_regs` clusters), every
-kind within 18.6 um of every cell ([runs/r25_spare.rst](runs/r25_spare.rst)).
-Every own script passed on it, and `--release` ended `SIGNOFF PASS` (31 groups).
-`signoff/pending` holds three rows: `spare_fresh_clone` for that, `cell_count`
-(82,385 cells at synthesis against the estimate of about 50,000, no target),
-and `shift_port_checks`, a `tool:` row on OpenSTA's handling of clock gates in
-mode shift. The release note is
+Every target of the specification is met at all four levels. Release 1.3
+(stage and views of commit b806e71) adds 140 clusters of 2,424 spares (2.6% of
+the cells; in each, a scan flop and 16 gates, four of them LVT, plus SLVT gates
+in the 22 `core_regs` clusters), every kind within 18.6 um of every cell
+([runs/r25_spare.rst](runs/r25_spare.rst)). `signoff/pending` holds two rows:
+`cell_count` (82,385 cells at synthesis against the estimate of about 50,000,
+no target), and `shift_port_checks`, a `tool:` row on OpenSTA's handling of
+clock gates in mode shift. The release note is
 [doc/release_notes.rst](doc/release_notes.rst), the integration notes
 [doc/integration.rst](doc/integration.rst), and the threshold mix and
 throughput report [doc/vt_throughput.rst](doc/vt_throughput.rst). Runs are
@@ -191,8 +190,8 @@ machine (20 min 14 s on 1f24de5 with the machine to itself).
 | `make vt-report`, `make vt-report-1250`, `make picture`, `make picture-eco1` | threshold mix and throughput tables, layout pictures |
 | `make zone-split`, `make check-lef`, `make view-timing`, `make margin-wires`, `make ir-sources` | outline from the synthesized areas, LEF and view checks, margin wires, drop with default activity |
 
-`make signoff` of the first three levels from a fresh clone took 207 minutes
-in run r24 (commit 2982667). The four levels have not been run from a clone.
+`make signoff` of the four levels from a fresh clone took 235 minutes in run
+r26 (commit 2a431b5) on this machine's 15 cores.
 
 The RTL is in `rtl/`, the benches in `tb/`, the model in `model/`, bench inputs
 in `tests/cases/`, constraints in `constraints/`, flow settings and hooks in
