@@ -189,11 +189,21 @@ and ``s_axis_tlast`` the last beat of each line. The engine counts beats
 and uses ``tuser`` and ``tlast`` only to check the framing, as the
 specification describes. ``s_axis_tready`` is low:
 
-- during a core reset, from 3 ``clk`` edges after ``rst_n`` falls, and for
-  the 128-cycle bank clear after it rises;
+- during a core reset, from 3 ``clk`` edges after ``rst_n`` falls, and
+  during the 128-cycle bank clear that follows. It rises at the 133rd
+  ``clk`` edge after ``rst_n`` rises, when the bank clear ends.
 - for one cycle after a beat whose two pixels hit different bins of one
-  bank;
+  bank, at the 12th ``clk`` edge after that beat is accepted, one edge
+  later for each conflict stall in between. The port does not stall when
+  no beat was accepted two edges before and none waits in the skid buffer
+  from an earlier stall.
 - while the first beat of a taken frame waits for a free frame buffer.
+
+A conflict stall's edge is the one at which it holds ``s_axis_tready`` low,
+or would hold it low, as above. The stall comes in between for every beat
+accepted from 11 to 2 edges before that edge, and for the beat accepted at
+the edge just before it when the port stalled. It also delays the
+conflicting beat's own odd pixel by one edge.
 
 Result stream
 =============
@@ -219,6 +229,11 @@ over the run of Q8.16 quotients, so its units are 2^-16 of the scaled
 ratio that ``CORR_SCALE`` sets. ``tvalid`` stays
 high and ``tdata`` stays stable until the beat is accepted.
 
+``m_axis_tvalid`` rises at the 4,614th ``clk`` edge after the last beat of
+the run's last frame is accepted, or at the 4,613th when the run has one
+frame, one edge later for each conflict stall in between, the last beat's
+own included.
+
 Registers
 =========
 
@@ -242,14 +257,19 @@ ignore writes.
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``START``: 1 starts a run; reads 0
+     - bit 0 ``START``: 1 starts a run, and a write of 0 has no effect and
+       ends without ``pslverr``; reads 0
    * - 0x008
      - ``STATUS``
      - R, W1C
      - 0
      - bit 0 ``BUSY`` (read only); sticky, write 1 to clear: bit 8
        ``BIN_SUM_SAT``, 9 ``BIN_COUNT_SAT``, 10 ``QUOT_CLAMP``, 11
-       ``CORR_SUM_SAT``, 12 ``POWER_SUM_SAT``, 13 ``FRAMING_ERROR``
+       ``CORR_SUM_SAT``, 12 ``POWER_SUM_SAT``, 13 ``FRAMING_ERROR``.
+       ``FRAMING_ERROR`` is set at the third ``clk`` edge after the
+       offending beat is accepted. ``BIN_SUM_SAT`` and ``BIN_COUNT_SAT`` are
+       set at the 15th ``clk`` edge after the beat is accepted, one edge
+       later for each conflict stall in between
    * - 0x00C
      - ``IRQ_STATUS``
      - R, W1C
@@ -303,38 +323,51 @@ ignore writes.
      - ``CONFLICT_CYCLES``
      - R
      - 0
-     - conflict stall cycles in this run, saturating
+     - beats in this run whose two pixels hit different bins of one bank,
+       whether or not ``s_axis_tready`` fell for them, saturating
    * - 0x088
      - ``FRAMES_DONE``
      - R
      - 0
-     - bits 15:0, frames taken in this run
+     - bits 15:0, frames taken in this run. A frame is counted at the
+       third ``clk`` edge after its first beat is accepted.
    * - 0x08C
      - ``XFORM_CYCLES``
      - R
      - 0
-     - bits 15:0, cycles of the last frame's transform
+     - bits 15:0, ``clk`` cycles of the last frame's transform, from the
+       edge that launches it, after the frame's last bin update has been
+       issued, to the edge that ends it, once its last quotient has settled
+       and its running-sum writes have ended
 
 An access ends with ``pslverr`` and has no effect when:
 
 - the address is not in the table, or a read-only register is written;
-- ``START`` is written while ``BUSY`` is set;
+- a 1 is written to ``START`` while ``BUSY`` is set;
 - a register marked locked in a run is written while ``BUSY`` is set;
 - the core is in reset or in its bank clear.
 
 The ``ID`` reset value reads as ASCII ``XCC`` and version 2. Revision 1
 (release 1.0) reads 0x58434301.
 
-An APB access takes the four-phase handshake into ``clk`` and back, so
-``pready`` rises a few ``pclk`` cycles after the setup phase. The master
-must hold the access as APB3 requires.
+An APB access takes the four-phase handshake into ``clk`` and back.
+``pready`` rises at the third ``pclk`` edge after the setup phase, so the
+access ends at the fourth. It ends one edge later when the acknowledge's
+synchronizer misses, and one edge later when its setup phase directly
+follows the end of the previous access, because the request then waits for
+the previous acknowledge to fall. The master must hold the access as APB3
+requires.
 
 Interrupt
 =========
 
 ``irq`` is a level, high while a bit of ``IRQ_STATUS`` and its enable in
-``IRQ_ENABLE`` are both set. ``RUN_DONE`` is set when the last beat of a run
-is accepted. ``ERROR`` is set by every event that sets one of the sticky
+``IRQ_ENABLE`` are both set. ``BUSY`` is cleared at the first ``clk`` edge
+after the edge that accepts the last result beat of a run, and ``RUN_DONE``
+is set two edges after that, the third edge after the accept. ``START`` is
+taken, and the locked registers can be written, once ``BUSY`` is clear. An
+access that the core takes at the edge where ``BUSY`` clears is still
+refused. ``ERROR`` is set by every event that sets one of the sticky
 ``STATUS`` bits 13:8, and also by one whose bit is already set, at the same
 ``clk`` edge as that bit. Each is cleared by writing 1 to it.
 

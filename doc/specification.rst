@@ -571,23 +571,23 @@ run takes about 1,536 cycles with ``m_axis_tready`` high.
 Run control
 ===========
 
-A run is started by writing ``START`` to ``CONTROL``. The command is taken
-only when the engine is idle. Idle means that no frame of the last run is
-still in transform and the last readout beat has been accepted. Otherwise
-the write ends with ``pslverr`` and has no effect.
+A run is started by writing 1 to ``START`` in ``CONTROL``. The command is
+taken only when the engine is idle, which means that ``BUSY`` is clear. A
+command that the core takes at the edge where ``BUSY`` clears is still
+refused. A refused command ends with ``pslverr`` and has no effect.
 
 - At the accepted command ``BUSY`` is set and the counters ``STALL_CYCLES``,
   ``CONFLICT_CYCLES`` and ``FRAMES_DONE`` are cleared.
 - The run takes the next ``FRAMES`` frames whose first beat is accepted
   after the command (0 counts as 1).
 - After the last frame's transform the sums are streamed.
-- When the last beat is accepted, ``BUSY`` is cleared and ``RUN_DONE`` is
-  set in ``IRQ_STATUS``.
+- ``BUSY`` is cleared at the first ``clk`` edge after the edge that accepts
+  the last beat, and ``RUN_DONE`` is set in ``IRQ_STATUS`` two edges after
+  that, the third edge after the accept.
 
-From the accepted command until the last readout beat is accepted, writes
-to ``FRAMES``, ``CENTER_X``, ``CENTER_Y``, ``THRESHOLD``, ``STOP`` and
-``CORR_SCALE`` end with
-``pslverr`` and have no effect, so that one run has one geometry.
+From the accepted command until ``BUSY`` clears, writes to ``FRAMES``,
+``CENTER_X``, ``CENTER_Y``, ``THRESHOLD``, ``STOP`` and ``CORR_SCALE`` end
+with ``pslverr`` and have no effect, so that one run has one geometry.
 
 Interrupt
 ---------

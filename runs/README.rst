@@ -300,6 +300,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 0 (router and sign-off DRC)
      - 82,385 (1.0), 81,834 (1.1 to 1.3)
      - 346.7 x 86.7
+   * - r27
+     - 31b9462 (release 1.0, and 1.1 as patched)
+     - none
+     - RTL simulation only: the top testbench with a latency monitor, for the interface timing (r27_interface_timing.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -345,7 +356,8 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r15_clock.rst``, ``r15_outline.rst``, ``r16_r17_routed.rst``,
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
 ``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
-``r24_fresh_clone.rst``, ``r25_spare.rst``, ``r26_fresh_clone.rst``.
+``r24_fresh_clone.rst``, ``r25_spare.rst``, ``r26_fresh_clone.rst``,
+``r27_interface_timing.rst``.
 
 Run r18 was ``make signoff`` from a fresh clone of 97b848e on eight
 threads, with empty build and home folders. It rebuilt r17's database:
@@ -400,6 +412,11 @@ spare stage run by make repeated r25's route line for line.
 ``signoff run signoff/xcc_engine_spare.toml --release`` on r26's build
 folder then ended ``SIGNOFF PASS`` (31 groups, ``lock``, ``rebuilt``,
 ``frozen``, ``equiv`` and ``record`` among them) in 24 minutes.
+
+Run r27 ran no flow stage. It measured the interface latencies on the RTL
+of releases 1.0 and 1.1 with a monitor beside the top testbench, for the
+interface specification and the specification's run control
+(``r27_interface_timing.rst``).
 
 ``make signoff`` of release 1.0 alone from a fresh clone took 199 minutes
 in r13 and 265 minutes in r18, on the machines of those runs. In r15, with

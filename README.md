@@ -38,7 +38,7 @@ and separation (cyan), the running-sum macro, and the divider and accumulator.
 | Frame intake, stall, readout, transform (cycles) | 8,600, 0, about 1,536, within one frame | testbench `+test=workload` | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 | 8,251, 0, 1,536, 4,596 |
 | Bin update | at most 5 cycles, no stall back to back | `bin_bank_tb` | 3 edges | unit unchanged | unit unchanged | unit unchanged |
 | Outline | four to one, at most 31,214 um2 | `signoff` | 346.734 x 86.670 um, 30,051 um2 | kept | kept | kept |
-| Utilization | 54% at the start | `scripts/clock_figures.tcl` | 53.2% routed | | | |
+| Utilization at the start (cells and macros over the core) | 54% | `scripts/check_floorplan.tcl` | 53.8% (15,777 over 29,344 um2); routed 53.2% of the core less the macros and their halos, cells and taps (`scripts/clock_figures.tcl`) | kept | 53.7% (15,748 over 29,344 um2) | kept |
 | Cells | about 50,000 (estimate), 100,000 locked | `signoff`, `make vt-report` | 82,385 synthesized, 88,637 routed | 81,834 synthesized, 88,957 placed | 81,834 synthesized, 92,183 routed | 81,834 synthesized, 94,747 routed (2,424 spares) |
 | Cells without a load | none in 1.2 | `make own-unloaded` | two tree buffers | 5 (cones, two tree buffers) | 0 of 91,331 | 0 besides the spares |
 | ECO moves and removals | 0 and 0 | `signoff` `frozen` | | 0 and 0 (320 added, 16 resized, 477 nets rerouted) | | 0 and 0 (2,564 added, 62,586 nets rerouted) |
@@ -46,10 +46,11 @@ and separation (cyan), the running-sum macro, and the divider and accumulator.
 
 Release 1.0's sign-off figures are from r17's release run, release 1.1's from
 r19's `--record` run, release 1.2's from r22 (repeated by r20 and r24) and
-release 1.3's from r25 ([runs/signoff.csv](runs/signoff.csv)). Figures that rest on the
-macros' typical-only views (timing through a macro, power, IR drop) are
-estimates. For release 1.0, sign-off also reports a `clock_skew_ns` of 71.6 ps
-by its own definition, with no bar. The specification's skew is the spread of
+release 1.3's from r25 ([runs/signoff.csv](runs/signoff.csv)). The starting
+utilizations are the floorplan check's, from `make ci` on a clean clone of
+31b9462. Figures that rest on the macros' typical-only views (timing through
+a macro, power, IR drop) are estimates. For release 1.0, sign-off also
+reports a `clock_skew_ns` of 71.6 ps by its own definition, with no bar. The specification's skew is the spread of
 the clk flops' arrivals that `scripts/clock_figures.tcl` measures.
 
 ## Status
@@ -142,6 +143,11 @@ listed in [runs/README.rst](runs/README.rst).
   128 would grow the design as well (estimates, specification, Size). At 64
   the design has 82,385 standard cells at synthesis (run r07), 65% over the
   estimate and within the locked ceiling of 100,000.
+- The edge counts of the interface specification (stall lag, event bits,
+  readout start, end of run, APB access) were measured on the RTL in run r27
+  with a monitor that is not kept in the repository. No testbench was
+  changed for them, and which of them the committed testbenches check edge
+  by edge was not surveyed.
 - Release 1.3's spare stage routes every signal net again, because routed
   round release 1.2's wires the tie nets stopped the router (DRT-1231, M2
   shorts) in eight tries (run r25). Setup at SS fell from +4.5 to +3.1 ps.
