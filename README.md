@@ -174,9 +174,9 @@ them run the model's self-checks, the unit benches (`make unit`, `make
 eco1-unit`) and `signoff run signoff/xcc_engine.toml --only
 lock,design,bench,mutants,coverage` (12 cores). Release 1.1's function groups
 (`make eco1-function`) run at its sign-off, not in CI. `.ci/run` installs what
-is missing, calls `make ci` and prints the time it took, 24 min 31 s on a clean
-clone of 29eec93 with an empty home folder and the machine to itself (25 min
-54 s on 273d84b while a spare route shared the machine).
+is missing, calls `make ci` and prints the time it took, 26 min 41 s on a clean
+clone of 204441f with an empty home folder and the machine to itself (24 min
+31 s on 29eec93 on an earlier machine).
 
 ## Building
 
