@@ -194,16 +194,22 @@ specification describes. ``s_axis_tready`` is low:
   ``clk`` edge after ``rst_n`` rises, when the bank clear ends.
 - for one cycle after a beat whose two pixels hit different bins of one
   bank, at the 12th ``clk`` edge after that beat is accepted, one edge
-  later for each conflict stall in between. The port does not stall when
-  no beat was accepted two edges before and none waits in the skid buffer
-  from an earlier stall.
+  later for each conflict stall in between. The port stalls there only
+  when a beat of any kind was accepted two edges before, or when a beat
+  waits in the skid buffer at that edge. One waits there when a conflict
+  stall held the port low two edges before, for a beat accepted four edges
+  before or one waiting in the skid buffer, and a beat was accepted three
+  edges before. Beats without ``tuser`` that arrive while the engine
+  waits for a ``tuser`` beat do not count in that rule.
 - while the first beat of a taken frame waits for a free frame buffer.
 
 A conflict stall's edge is the one at which it holds ``s_axis_tready`` low,
 or would hold it low, as above. The stall comes in between for every beat
 accepted from 11 to 2 edges before that edge, and for the beat accepted at
-the edge just before it when the port stalled. It also delays the
-conflicting beat's own odd pixel by one edge.
+the edge just before it when the port stalled. A beat that earlier
+conflict stalls have delayed by n edges counts here as accepted n edges
+later. The stall also delays the conflicting beat's own odd pixel by one
+edge.
 
 Result stream
 =============

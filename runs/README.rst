@@ -311,6 +311,17 @@ and placement parasitics at both corners. Routed figures are sign-off's.
      - 
      - 
      - 
+   * - r28
+     - d5f525b (release 1.0, and 1.1 as patched)
+     - none
+     - RTL simulation only: a stand-alone bench with a predictor of the conflict-stall rules (r28_conflict_stalls.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Cells are the synthesized count, buffers and ties included. The hold count
 is the number of endpoints below zero at the fast corner before the clock
@@ -357,7 +368,7 @@ Records: ``r01_first_placement.rst``, ``r02_r03_mapping.rst``, ``r04_kept_units.
 ``r19_eco1.rst``, ``r20_fresh_clone.rst``, ``r21_release11_at_800.rst``,
 ``r22_grade_1250.rst``, ``r23_fresh_clone_partial.rst``,
 ``r24_fresh_clone.rst``, ``r25_spare.rst``, ``r26_fresh_clone.rst``,
-``r27_interface_timing.rst``.
+``r27_interface_timing.rst``, ``r28_conflict_stalls.rst``.
 
 Run r18 was ``make signoff`` from a fresh clone of 97b848e on eight
 threads, with empty build and home folders. It rebuilt r17's database:
@@ -417,6 +428,11 @@ Run r27 ran no flow stage. It measured the interface latencies on the RTL
 of releases 1.0 and 1.1 with a monitor beside the top testbench, for the
 interface specification and the specification's run control
 (``r27_interface_timing.rst``).
+
+Run r28 ran no flow stage. It checked the conflict-stall rules of the
+interface specification on the RTL of releases 1.0 and 1.1 where stalls
+follow one another, with a bench and a predictor beside it
+(``r28_conflict_stalls.rst``).
 
 ``make signoff`` of release 1.0 alone from a fresh clone took 199 minutes
 in r13 and 265 minutes in r18, on the machines of those runs. In r15, with

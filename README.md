@@ -145,7 +145,8 @@ listed in [runs/README.rst](runs/README.rst).
   estimate and within the locked ceiling of 100,000.
 - The edge counts of the interface specification (stall lag, event bits,
   readout start, end of run, APB access) were measured on the RTL in run r27
-  with a monitor that is not kept in the repository. No testbench was
+  with a monitor, and the conflict-stall rules in run r28 with a bench and
+  predictor, none of which is kept in the repository. No testbench was
   changed for them, and which of them the committed testbenches check edge
   by edge was not surveyed.
 - Release 1.3's spare stage routes every signal net again, because routed
